@@ -358,7 +358,8 @@ A write is a whole sector. ``wr_valid`` is high for one cycle per write, and
     c = a[7:5] ^ a[10:8] ^ a[13:11] ^ a[16:14] ^ a[19:17]
 
 where ``a`` is the write's byte address. Credits are zero after reset, and the
-fabric advertises its buffers by pulses on ``wr_credit``. A pulse at edge
+fabric advertises its buffers by pulses on ``wr_credit``. The fabric never
+holds more than 255 unspent credits of one channel at the engine. A pulse at edge
 ``t`` can be spent by the scheduler's pick from edge ``t + 4`` on, and a pick
 reaches ``wr_valid`` at most 9 cycles later. So a sector that waits for
 nothing but a credit of its channel is written at edge ``t + 13`` at the

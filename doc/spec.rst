@@ -292,3 +292,7 @@ Beat to word
      - half a pixel (part 0 holds samples 0 to 3, part 1 samples 4 to 7); the
        two beats are consecutive requests on one port, and part 1 writes the
        whole word
+
+.. include:: spec/slice.rst
+.. include:: spec/scheduler.rst
+.. include:: spec/top.rst
