@@ -259,7 +259,7 @@ the table gives the offset's bits 11 down to 2 (``B = 4``) or 11 down to 3
    * - Swizzle and size
      - Offset bits, from bit 11 down
    * - standard, ``B = 4``
-     - y4 x4 y3 x3 y2 x2 y1 x1 y0 x0 (sector of 4 by 2 pixels)
+     - y4 x4 y3 x3 y2 x2 y1 y0 x1 x0 (sector of 4 by 2 pixels)
    * - standard, ``B = 8``
      - x4 y3 x3 y2 x2 y1 x1 y0 x0 (sector of 2 by 2 pixels)
    * - display, ``B = 4``

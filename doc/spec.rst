@@ -208,9 +208,13 @@ Scheduler partition (``rsv_sch``)
 Regions in flight
 -----------------
 
-Regions are numbered modulo 32 in the tag and in the descriptors, and SCH
-keeps at most eight regions in flight. A region enters flight when its
-descriptor is sent and leaves when SCH has written all of its sectors. A
+Regions are numbered modulo 32 in the tag and in the descriptors. A region
+enters flight when its descriptor is sent and leaves when SCH has written all
+of its sectors. Region ``n`` is admitted only after region ``n - 8`` has left
+flight, so at most eight regions, and at most four of each parity, are in
+flight, and a region number never repeats while its earlier holder is still
+in flight. Regions can leave flight out of order, because the scheduler picks
+sectors of several regions. A
 region with no covered sector in a slice still gets a descriptor, with a
 count of 0.
 
