@@ -136,10 +136,11 @@ Any other opcode, and a ``WRITE`` or ``READ`` to a register that the table
 below does not list, gets a response with status 2 and has no other effect.
 ``cmd_data`` bits that this table does not name are ignored.
 
-The decoder holds one running job and one queued job. A ``RESOLVE`` that
-finds both places full is held (``cmd_ready`` low) until the running job ends.
-Every other packet is taken in the cycle it is offered, unless the response
-port is backed up (see below).
+The decoder holds one running job and one queued job. While both places are
+full, ``cmd_ready`` is low for every packet, so that it never depends on the
+packet offered. Otherwise a packet is taken in the cycle it is offered, unless
+the response port is backed up (see below). A ``WRITE`` to ``STATUS`` has no
+effect and no response.
 
 Responses
 ---------
@@ -165,7 +166,8 @@ error is answered after the packet is taken, and a job is answered after its
 last sector has left the write port. A ``READ`` that follows a ``RESOLVE``
 can therefore be answered first, and the tag tells them apart. The decoder
 holds at most two unsent responses, and while it holds two, ``cmd_ready`` is
-low.
+low. A job whose response finds the queue full keeps its job place, and counts
+as running, until its response is queued.
 
 Registers
 ---------
