@@ -287,16 +287,18 @@ RGBA16F channels are summed in a fixed tree. At ``S = 4`` the sum is
 and then rounded to nearest, ties to even, to an 11-bit significand with an
 unbounded exponent, so no partial sum overflows or becomes subnormal. The sum
 is then divided by ``S`` exactly and rounded once, to nearest even, to
-binary16, with subnormal results and overflow to infinity as IEEE 754 gives
-them. The special cases are:
+binary16, with subnormal results as IEEE 754 gives them. The special cases are:
 
 - any sample a NaN, or a sum of +infinity and -infinity anywhere in the tree:
   the result is the quiet NaN 0x7E00;
 - otherwise any infinite sample: infinity of that sign;
-- a zero sum: +0, unless every sample is -0, which gives -0.
+- a zero sum: +0, unless every sample is -0, which gives -0;
+- a nonzero sum whose average rounds to zero: a zero with the sum's sign.
 
-For example, four samples of 20000.0 (0x4CE2) give 20000.0, and samples 1.0,
-1.0, 1.0 and 2^-11 give 1.0 (0x3C00), because 3.0 + 2^-11 rounds to 3.0.
+The average never exceeds 65504 in magnitude, so the final rounding cannot
+overflow. For example, four samples of 20000.0 (0x4CE2) give 20000.0, and
+samples 1.0, 1.0, 1.0 and 2^-11 give 0.75 (0x3A00), because 1.0 + 2^-11 is a
+tie that rounds to the even value 1.0.
 
 Order of reads and writes
 -------------------------
