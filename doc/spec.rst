@@ -74,9 +74,13 @@ units leave reset at the same edge.
 
 With ``A`` and ``E`` as in the interface specification, port logic is held in
 reset at edges ``A + 1`` to ``E`` and counts from ``E + 1``. Units are held in
-reset at edges ``A + 3`` to ``E + 2`` and run from ``E + 3``. Between ``A`` and
-``A + 3`` the port outputs are already forced low, so no transfer is taken
-while a unit is still running.
+reset at edges ``A + 3`` to ``E + 2`` and run from ``E + 3``.
+
+The port outputs are gated by a port enable at each edge, which is the first
+stage ANDed with two delayed copies of itself. It is low from ``A`` until
+the first stage has been high for three edges, which is never before the
+units have been reset, however short the reset. The scheduler partition makes
+its own enable for ``wr_valid`` from ``rst_port_n``.
 
 Partition interfaces
 --------------------

@@ -266,9 +266,12 @@ Reset
 
 SCH registers ``rst_n`` once and resets every register from that stage,
 except the write-port logic, which runs on ``rst_port_n``: the registered
-``wr_credit``, the credit counters, the spend register, the ready flags and
-the ``wr_valid`` register. ``wr_valid`` is also gated with ``rst_port_n``, so
-it is low from the first cycle that the port reset is asserted. Credit pulses
+``wr_credit``, the credit counters, the spend register and the ready flags.
+``wr_valid`` is gated with a port enable, ``rst_port_n`` ANDed with two
+delayed copies of itself, and its register is cleared while the enable is
+low. It is therefore low from the first cycle that the port reset is
+asserted until the staging behind it has been reset, even after a reset of
+one cycle. Credit pulses
 are counted from the first edge at which ``rst_port_n`` is high, while the
 rest of SCH is still in reset. No pick can happen then, because every
 candidate entry is empty.

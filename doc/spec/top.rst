@@ -5,9 +5,8 @@ Top level
 units of its own: the reset stages, the command decoder at the north edge,
 the L2 interface in the west strip and the write mux between the slice column
 and SCH. Every output of these units to a pin or a partition comes from a
-flop, with two exceptions. Port valid, ready and credit outputs are ANDed
-with their edge's port reset, and ``cmd_ready`` also depends on the opcode on
-the pins (see Command handshake below).
+flop, except that port valid, ready and credit outputs are ANDed with their
+edge's port enable (see Reset stages below).
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +49,11 @@ to the logic it drives.
      - Drives
    * - ``rst_port_north_q``
      - ``rst_n``
-     - ``rsp_valid`` gate, the north ``rst_unit_q``
+     - the north port enable, the north ``rst_unit_q``
    * - ``rst_port_west_q``
      - ``rst_n``
-     - ``l2_n_req_valid`` and ``l2_n_ret_credit`` gates, landing valids,
-       the four slice copies of ``rst_unit_q``
+     - the west port enable, landing valids, the four slice copies of
+       ``rst_unit_q``
    * - ``rst_port_east_q``
      - ``rst_n``
      - SCH's ``rst_port_n``, SCH's ``rst_unit_q``
@@ -71,12 +70,22 @@ to the logic it drives.
      - ``rst_unit_top_q``
      - every other register of the top
 
-The two ready flops of the command decoder also sample ``rst_n`` directly, so
-they act as a north port copy of their own. With ``A`` and ``E`` as in the
-interface specification, the port outputs are low from edge ``A`` on, the
-landing valids ignore the pins at edges ``A + 1`` to ``E``, and the top's
-units are reset at edges ``A + 3`` to ``E + 2``, together with the
-partitions' own local stages. ``cmd_ready`` first rises after edge ``E + 3``.
+The ready flop of the command decoder also samples ``rst_n`` directly, so it
+acts as a north port copy of its own.
+
+Each edge's port enable is the AND of its first-stage copy and two delayed
+copies of it, and ``cmd_ready``, ``rsp_valid``, ``l2_n_req_valid`` and
+``l2_n_ret_credit`` are ANDed with it. A port output therefore stays low from
+the edge after ``A`` until the first stage has been high for three edges.
+This matters for a reset of one or two cycles. The units are reset three
+edges after ``A`` (at ``A + 3``), and with only the first stage as the gate a
+port would reopen at ``E + 1`` with the stale contents of a unit that had
+not been reset yet (for example a response held from before the reset).
+
+With ``A`` and ``E`` as in the interface specification, the landing valids
+ignore the pins at edges ``A + 1`` to ``E``, and the top's units are reset at
+edges ``A + 3`` to ``E + 2``, together with the partitions' own local stages.
+``cmd_ready`` first rises after edge ``E + 3``.
 
 Command decoder
 ~~~~~~~~~~~~~~~

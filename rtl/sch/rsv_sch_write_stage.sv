@@ -108,6 +108,19 @@ module rsv_sch_write_stage
   assign retire_valid = stage_valid;
   assign retire_region = stage_region;
 
+  // port output enable
+  // wr_valid stays low until rst_port_n has been high for three edges, so a
+  // reset of one or two cycles cannot reopen the port before the staging
+  // behind it has been reset.
+  logic [1:0] port_delay_q;
+  logic       port_enable;
+
+  always_ff @(posedge clk) begin
+    port_delay_q <= {port_delay_q[0], rst_port_n};
+  end
+
+  assign port_enable = rst_port_n && port_delay_q[0] && port_delay_q[1];
+
   // output registers, port logic
   rsv_clock_gate u_out_gate (
     .clk         (clk),
@@ -117,7 +130,7 @@ module rsv_sch_write_stage
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_port_n) begin
+    if (!port_enable) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= stage_valid;
@@ -129,7 +142,7 @@ module rsv_sch_write_stage
     wr_data <= stage_data;
   end
 
-  assign wr_valid = out_valid && rst_port_n;
+  assign wr_valid = out_valid && port_enable;
 
   // checks
   function automatic logic [2:0] channel_of(input logic [14:0] sector);

@@ -67,9 +67,10 @@ module rsv_top
 );
 
   // reset distribution
-  logic       rst_port_north_n;
   logic       rst_port_west_n;
   logic       rst_port_east_n;
+  logic       port_enable_north;
+  logic       port_enable_west;
   logic [3:0] rst_slice_n;
   logic       rst_sch_n;
   logic       rst_local_n;
@@ -77,9 +78,10 @@ module rsv_top
   rsv_top_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .rst_port_north_n(rst_port_north_n),
     .rst_port_west_n(rst_port_west_n),
     .rst_port_east_n(rst_port_east_n),
+    .port_enable_north(port_enable_north),
+    .port_enable_west(port_enable_west),
     .rst_slice_n(rst_slice_n),
     .rst_sch_n(rst_sch_n),
     .rst_local_n(rst_local_n)
@@ -103,7 +105,7 @@ module rsv_top
   rsv_top_decoder u_decoder (
     .clk(clk),
     .rst_n(rst_local_n),
-    .rst_port_n(rst_port_north_n),
+    .port_enable(port_enable_north),
     .rst_pin_n(rst_n),
     .scan_en(scan_en),
     .cmd_valid(cmd_valid),
@@ -192,7 +194,7 @@ module rsv_top
     rsv_top_l2_request u_request (
       .clk(clk),
       .rst_n(rst_local_n),
-      .rst_port_n(rst_port_west_n),
+      .port_enable(port_enable_west),
       .scan_en(scan_en),
       .in_valid(req_valid[n]),
       .in_ready(req_ready[n]),
@@ -215,6 +217,7 @@ module rsv_top
       .clk(clk),
       .rst_n(rst_local_n),
       .rst_port_n(rst_port_west_n),
+      .port_enable(port_enable_west),
       .scan_en(scan_en),
       .issue(issue),
       .issue_slice(issue_slice),

@@ -10,7 +10,7 @@ module rsv_top_decoder
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_port_n,
+  input  logic         port_enable,
   input  logic         rst_pin_n,
   input  logic         scan_en,
 
@@ -89,7 +89,7 @@ module rsv_top_decoder
   logic ready_all_q;
   logic taken;
 
-  assign cmd_ready = ready_all_q;
+  assign cmd_ready = ready_all_q && port_enable;
   assign taken = cmd_valid && cmd_ready;
 
   // shadow registers
@@ -319,7 +319,7 @@ module rsv_top_decoder
   logic        done_pending_next;
   logic [63:0] first_response;
 
-  assign rsp_valid = rst_port_n && rsp_count_q != 2'd0;
+  assign rsp_valid = port_enable && rsp_count_q != 2'd0;
   assign rsp_data = rsp_head_q;
   assign pop = rsp_valid && rsp_ready;
   assign push_packet = taken && packet_responds;

@@ -4,7 +4,7 @@ module rsv_top_l2_request
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        rst_port_n,
+  input  logic        port_enable,
   input  logic        scan_en,
 
   // from the read generator
@@ -41,7 +41,7 @@ module rsv_top_l2_request
   logic out_valid_next;
   logic skid_valid_next;
 
-  assign l2_req_valid = rst_port_n && issue_valid_q;
+  assign l2_req_valid = port_enable && issue_valid_q;
   assign issue = l2_req_valid && l2_req_ready;
   assign in_ready = in_ready_q;
   assign in_fire = in_valid && in_ready_q;
@@ -101,7 +101,7 @@ module rsv_top_l2_request
   // checks
   skid_never_overrun: assert property (@(posedge clk) disable iff (!rst_n)
     in_fire |-> !skid_valid_q);
-  valid_held_until_taken: assert property (@(posedge clk) disable iff (!rst_n || !rst_port_n)
-    l2_req_valid && !l2_req_ready |=> l2_req_valid || !rst_port_n);
+  valid_held_until_taken: assert property (@(posedge clk) disable iff (!rst_n || !port_enable)
+    l2_req_valid && !l2_req_ready |=> l2_req_valid || !port_enable);
 
 endmodule

@@ -12,6 +12,7 @@ module rsv_top_l2_return
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_port_n,
+  input  logic        port_enable,
   input  logic        scan_en,
 
   // request stage
@@ -153,7 +154,7 @@ module rsv_top_l2_return
     end
   end
 
-  assign l2_ret_credit = rst_port_n && credit_pulse_q;
+  assign l2_ret_credit = port_enable && credit_pulse_q;
 
   // lane reservations
   // A lane_free pulse in this cycle already counts as room, which takes one
