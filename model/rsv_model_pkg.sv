@@ -285,8 +285,11 @@ package rsv_model_pkg;
     // expected destination, by sector
     logic [255:0] image [sector_t];
     int sector_region [sector_t];
-    // expected reads, by source sector, with their tags
+    // expected reads, by source sector, with their tags and regions
     logic [15:0] read_tag [sector_t];
+    int read_region [sector_t];
+    // covered sectors of each region
+    int region_sectors [int];
 
     function new();
       src_base = 0;
@@ -431,6 +434,8 @@ package rsv_model_pkg;
       image.delete();
       sector_region.delete();
       read_tag.delete();
+      read_region.delete();
+      region_sectors.delete();
       for (int y = y0; y < y1; y++) begin
         for (int x = x0; x < x1; x++) begin
           byte_addr_t address;
@@ -442,6 +447,10 @@ package rsv_model_pkg;
           if (!image.exists(sector)) begin
             image[sector] = 'x;
             sector_region[sector] = region_of(x, y);
+            if (!region_sectors.exists(region_of(x, y))) begin
+              region_sectors[region_of(x, y)] = 0;
+            end
+            region_sectors[region_of(x, y)]++;
           end
           if (bytes == 4) begin
             image[sector][8 * int'(address[4:0]) +: 32] = pixel[31:0];
@@ -460,6 +469,7 @@ package rsv_model_pkg;
               part = s / 4;
             end
             read_tag[source[39:5]] = tag_of(x, y, part);
+            read_region[source[39:5]] = region_of(x, y);
           end
         end
       end
