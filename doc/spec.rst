@@ -39,7 +39,8 @@ slice writes the beats addressed to it into the lane of that port, resolves
 one beat per cycle and writes the result into the bank of the region's
 parity. A sector whose eight 32-bit halves are all written is ready. Ready
 sectors are drained, one word per cycle, into a read-ahead buffer of four
-slots, and each filled slot is announced to SCH as a candidate.
+slots. A slot is announced to SCH as a candidate when the drain reserves it,
+and its last word is in place before SCH can pick it.
 
 Every cycle SCH's scheduler picks at most one of the sixteen candidates. The
 chosen slice sends the sector's data, which is registered once in the top's
@@ -125,7 +126,8 @@ Slice (``rsv_slc``)
      - its region number and the number of its sectors in this slice (0 to 32)
    * - ``cand_valid``
      - out
-     - a read-ahead slot was filled
+     - a read-ahead slot was reserved for a sector, whose data is in place
+       before the earliest pick
    * - ``cand_slot[1:0]``, ``cand_seq[4:0]``, ``cand_sector[4:0]``
      - out
      - the slot, and the region number and slice sector of its sector

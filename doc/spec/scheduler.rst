@@ -254,6 +254,11 @@ Edges are numbered from the event in the first column.
      - ``s + 10``
      - first read transfer, with ``req_ready`` high
 
+A slice announces a slot when it reserves it, before the data arrives, and
+its last word is written at ``t + 6``. The first row of the table is
+therefore a minimum that the slice relies on, and an earlier pick would copy
+the sector out before it is complete.
+
 The pick-to-pin count of 5 is made of the slice's two cycles, the top's write
 mux register and SCH's two registers. It is fixed as long as those latencies
 are, and every same-channel spacing at the pick carries over to the write

@@ -70,11 +70,11 @@ the cycle in which ``ret_valid[n]`` is high, and "edge k" ends cycle k - 1.
      - RGBA16F at eight samples: the write register drives the bank for part 1
 
 If the beat completes a sector, the drain can take the sector in the cycle
-after the bank write. Its four words then land in a read-ahead slot in four
-consecutive cycles, and ``cand_valid`` is high in the cycle after the last
-one. For a UNORM beat at cycle 0 that is cycle 13. A pick in cycle ``p``
-is registered at edge ``p + 1``, ``sec_valid`` and ``sec_data`` are driven
-from flops in cycle ``p + 2``, and the slot is free again from that cycle.
+after the bank write, and ``cand_valid`` is high in the cycle after that.
+For a UNORM beat at cycle 0 that is cycle 7. The sector's four words land in
+the read-ahead slot at edges 10 to 13. A pick in cycle ``p`` is registered
+at edge ``p + 1``, the drain can take a new sector for the slot in cycle
+``p + 1``, and ``sec_valid`` and ``sec_data`` are driven from flops in cycle ``p + 2``.
 
 Input queue
 ~~~~~~~~~~~
@@ -247,8 +247,10 @@ sector and a free slot exist. This gives one sector every four cycles, the
 slice's share of the engine's rate at four samples.
 
 The macro's read data appears 218 ps after the read edge, so it is
-registered before it is written into the slot. The region number and sector
-number travel with the read, and the slot does not store them.
+registered before it is written into the slot. A word read in cycle ``c``
+is written into the slot at edge ``c + 3``. The region and sector numbers go
+to the read-ahead buffer with the reservation, and the slot does not store
+them.
 
 Read-ahead buffer
 ~~~~~~~~~~~~~~~~~
@@ -256,14 +258,34 @@ Read-ahead buffer
 The buffer has four slots of 256 bits. Each 64-bit word of each slot has its
 own clock gate, because the drain writes one word per cycle, and the sector
 output register has one more. A slot is reserved when the drain takes a
-sector for it and full when its last word is written. The cycle after that,
-``cand_valid`` is high for one cycle with the slot, region number and sector
-number on ``cand_slot``, ``cand_seq`` and ``cand_sector``.
+sector for it, and the same edge loads ``cand_valid``, high for one cycle,
+with the slot, region number and sector number on ``cand_slot``,
+``cand_seq`` and ``cand_sector``. The slot is full when its last word is
+written.
 
-SCH answers with ``pick_valid`` and ``pick_slot`` for a full slot. The pick
-is registered, the slot's data is driven onto ``sec_data`` from flops in the
-next cycle with ``sec_valid``, and the slot is free again from that cycle.
+We announce the slot at the reservation, before its data has arrived,
+because the drain never stalls once it has taken a sector. With the reservation at edge ``r``, the
+words are written at edges ``r + 3`` to ``r + 6``. SCH needs five cycles
+from the announcement to its pick (see the scheduler's cycle counts). The
+earliest pick is loaded at edge ``r + 5`` and registered here at edge
+``r + 6``, so the copy to ``sec_data`` happens at edge ``r + 7``, one edge
+after the last word.
+
+SCH answers with ``pick_valid`` and ``pick_slot``. The pick is registered,
+and the slot's data is driven onto ``sec_data`` from flops in the next cycle
+with ``sec_valid``. The slot counts as free from the cycle in which the pick
+is registered, so the drain can reserve it while its data is being copied
+out. The next sector's first word reaches the slot three edges after the
+copy.
 Word ``w`` of the sector is in bits ``64w + 63`` to ``64w``.
+
+A slot therefore turns over in seven cycles plus its wait for a pick. At the
+full rate a slice reserves a slot every four cycles, so each of the four
+slots comes round every sixteen cycles and can wait up to nine cycles in
+SCH's table. Those waiting candidates let SCH step over channel conflicts.
+Announcing a slot only after its last word, and freeing it only after the
+copy, made the turnover fourteen cycles. SCH then saw about two candidates
+on average and lost about 4% of the write rate to channel conflicts.
 
 Reset, clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -311,7 +333,10 @@ The RTL carries these checks, each disabled while ``rst_local_q`` is low.
    * - ``pick_of_empty_slot``
      - SCH picks a slot that is not full
    * - ``reserve_of_busy_slot``
-     - the drain reserves a slot that is in use
+     - the drain reserves a slot that is busy and whose pick has not been
+       registered
+   * - ``fill_of_full_slot``
+     - the drain writes a word into a slot that is still full
 
 Sizes
 ~~~~~

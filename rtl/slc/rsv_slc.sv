@@ -195,11 +195,11 @@ module rsv_slc
   logic [3:0]  slot_free;
   logic        reserve;
   logic [1:0]  reserve_slot;
+  logic [4:0]  reserve_region;
+  logic [4:0]  reserve_sector;
   logic        fill_valid;
   logic [1:0]  fill_slot;
   logic [1:0]  fill_word;
-  logic [4:0]  fill_region;
-  logic [4:0]  fill_sector;
   logic [63:0] fill_data;
 
   rsv_slc_drain u_drain (
@@ -216,11 +216,11 @@ module rsv_slc
     .slot_free(slot_free),
     .reserve(reserve),
     .reserve_slot(reserve_slot),
+    .reserve_region(reserve_region),
+    .reserve_sector(reserve_sector),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
     .fill_word(fill_word),
-    .fill_region(fill_region),
-    .fill_sector(fill_sector),
     .fill_data(fill_data)
   );
 
@@ -231,11 +231,11 @@ module rsv_slc
     .slot_free(slot_free),
     .reserve(reserve),
     .reserve_slot(reserve_slot),
+    .reserve_region(reserve_region),
+    .reserve_sector(reserve_sector),
     .fill_valid(fill_valid),
     .fill_slot(fill_slot),
     .fill_word(fill_word),
-    .fill_region(fill_region),
-    .fill_sector(fill_sector),
     .fill_data(fill_data),
     .cand_valid(cand_valid),
     .cand_slot(cand_slot),

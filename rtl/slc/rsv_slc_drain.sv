@@ -21,11 +21,11 @@ module rsv_slc_drain (
   input  logic [3:0]  slot_free,
   output logic        reserve,
   output logic [1:0]  reserve_slot,
+  output logic [4:0]  reserve_region,
+  output logic [4:0]  reserve_sector,
   output logic        fill_valid,
   output logic [1:0]  fill_slot,
   output logic [1:0]  fill_word,
-  output logic [4:0]  fill_region,
-  output logic [4:0]  fill_sector,
   output logic [63:0] fill_data
 );
 
@@ -35,7 +35,6 @@ module rsv_slc_drain (
   logic [4:0] sector_q;
   logic [1:0] word_q;
   logic [1:0] slot_q;
-  logic [4:0] region_q;
 
   // bank choice, older region first
   logic       prefer_odd;
@@ -54,6 +53,8 @@ module rsv_slc_drain (
   // lowest free slot
   always_comb begin
     reserve = start;
+    reserve_region = bank_region[take_odd];
+    reserve_sector = ready_sector[take_odd];
     reserve_slot = '0;
     for (int s = 3; s >= 0; s--) begin
       if (slot_free[s]) begin
@@ -80,9 +81,8 @@ module rsv_slc_drain (
   always_ff @(posedge clk) begin
     if (start) begin
       bank_q <= take_odd;
-      sector_q <= ready_sector[take_odd];
+      sector_q <= reserve_sector;
       slot_q <= reserve_slot;
-      region_q <= bank_region[take_odd];
     end
   end
 
@@ -98,8 +98,6 @@ module rsv_slc_drain (
   logic       read_bank_q;
   logic [1:0] read_slot_q;
   logic [1:0] read_word_q;
-  logic [4:0] read_region_q;
-  logic [4:0] read_sector_q;
 
   always_ff @(posedge clk) begin
     if (!rst_local_n) begin
@@ -115,12 +113,8 @@ module rsv_slc_drain (
     read_bank_q <= bank_q;
     read_slot_q <= slot_q;
     read_word_q <= word_q;
-    read_region_q <= region_q;
-    read_sector_q <= sector_q;
     fill_slot <= read_slot_q;
     fill_word <= read_word_q;
-    fill_region <= read_region_q;
-    fill_sector <= read_sector_q;
     fill_data <= rd_data[read_bank_q];
   end
 

@@ -1,7 +1,7 @@
-// Four read-ahead slots of one sector each. A slot is reserved when the drain
-// takes a sector for it, announced to SCH once its last word is written, and
-// freed when SCH's pick has been registered. Each word of each slot has its
-// own clock gate, because the drain writes one word per cycle.
+// Four read-ahead slots of one sector each. A slot is reserved and announced
+// to SCH when the drain takes a sector for it, and it can be reserved again
+// in the cycle after SCH's pick has been registered. Each word of each slot
+// has its own clock gate, because the drain writes one word per cycle.
 module rsv_slc_readahead (
   input  logic         clk,
   input  logic         rst_local_n,
@@ -11,11 +11,11 @@ module rsv_slc_readahead (
   output logic [3:0]   slot_free,
   input  logic         reserve,
   input  logic [1:0]   reserve_slot,
+  input  logic [4:0]   reserve_region,
+  input  logic [4:0]   reserve_sector,
   input  logic         fill_valid,
   input  logic [1:0]   fill_slot,
   input  logic [1:0]   fill_word,
-  input  logic [4:0]   fill_region,
-  input  logic [4:0]   fill_sector,
   input  logic [63:0]  fill_data,
 
   // SCH
@@ -34,10 +34,15 @@ module rsv_slc_readahead (
   logic [3:0] full_q;
   logic       pick_valid_q;
   logic [1:0] pick_slot_q;
+  logic [3:0] picked;
   logic       fill_last;
 
+  // A picked slot is free again while its sector is still being copied to
+  // sec_data. The next sector's first word reaches the slot three edges after
+  // the reservation, which is after the copy.
   always_comb begin
-    slot_free = ~busy_q;
+    picked = {3'd0, pick_valid_q} << pick_slot_q;
+    slot_free = ~busy_q | picked;
     fill_last = fill_valid & (fill_word == 2'd3);
   end
 
@@ -56,22 +61,25 @@ module rsv_slc_readahead (
       for (int s = 0; s < 4; s++) begin
         if (reserve & (reserve_slot == 2'(s))) begin
           busy_q[s] <= 1'b1;
-        end else if (pick_valid_q & (pick_slot_q == 2'(s))) begin
+        end else if (picked[s]) begin
           busy_q[s] <= 1'b0;
         end
         if (fill_last & (fill_slot == 2'(s))) begin
           full_q[s] <= 1'b1;
-        end else if (pick_valid_q & (pick_slot_q == 2'(s))) begin
+        end else if (picked[s]) begin
           full_q[s] <= 1'b0;
         end
       end
       pick_valid_q <= pick_valid;
       pick_slot_q <= pick_slot;
-      cand_valid <= fill_last;
-      if (fill_last) begin
-        cand_slot <= fill_slot;
-        cand_seq <= fill_region;
-        cand_sector <= fill_sector;
+      // Announce at the reservation. The drain never stalls, so the last
+      // word lands six edges later, one edge before SCH's earliest pick can
+      // copy the slot out.
+      cand_valid <= reserve;
+      if (reserve) begin
+        cand_slot <= reserve_slot;
+        cand_seq <= reserve_region;
+        cand_sector <= reserve_sector;
       end
       sec_valid <= pick_valid_q;
     end
@@ -115,6 +123,7 @@ module rsv_slc_readahead (
   end
 
   pick_of_empty_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~pick_valid_q | full_q[pick_slot_q]);
-  reserve_of_busy_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~reserve | ~busy_q[reserve_slot]);
+  reserve_of_busy_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~reserve | slot_free[reserve_slot]);
+  fill_of_full_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~fill_valid | ~full_q[fill_slot]);
 
 endmodule

@@ -1,0 +1,301 @@
+Die floorplan
+-------------
+
+The top level is a rectangle of 215.4 by 308 um, 1.43 times as tall as it is
+wide. The four slices stand in one column, ``u_slc0`` at the north, with a
+strip of top area on their west side and ``u_sch`` against the east edge. All
+of the top's own logic sits in the area that the partitions leave free: the
+west strip, the channels between the slices, the write-mux channel between
+the slice column and ``u_sch``, and the lanes along the north and east edges.
+The floorplan follows the data flow. Return beats enter at the west edge and
+fan out to all four slices along the strip, sectors leave each slice on its
+east edge and meet in the write mux, and ``u_sch`` drives the write pins on
+the east edge.
+
+The partitions are placed by ``flow/rsv_top/partitions.tcl``, which finds
+them by master name and computes every position from the die, the strip width
+and the channel widths, so a new partition size moves the floorplan without
+hand edits. The script stops the flow when a channel leaves its range or the
+column no longer fits.
+
+Sizes
+~~~~~
+
+The die is derived from the partitions' outlines, which their floorplans set
+at 129.168 by 69.12 um for the slice and 40.608 by 174.15 um for SCH. The
+height is the slice column plus a lane above it, and the width is the strip,
+a slice, the write-mux channel and SCH. That gives 1.43 rather than the
+planned 1.5, which would cost about 2,600 um2 of empty rows at the north
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Across the die, west to east
+     - um
+     - Reason
+   * - core margin
+     - 1.08
+     - four rows, as in the partitions
+   * - west strip
+     - 30.02
+     - vertical tracks for the return trunk (below)
+   * - slice column
+     - 129.17
+     - slice outline
+   * - write-mux channel
+     - 9.65
+     - rows for the write mux after the 2 um row halo on each side
+   * - ``u_sch``
+     - 40.61
+     - SCH outline
+   * - east lane
+     - 4.87
+     - port buffers of the 332 write pins, outside the 2 um row halo
+   * - die width
+     - 215.40
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Up the die, south to north
+     - um
+     - Reason
+   * - south margin
+     - 2.50
+     - core margin and the rest of the grid snap
+   * - four slices and three channels
+     - 300.67
+     - 4 x 69.12 + 3 x 8.064
+   * - north lane
+     - 4.83
+     - cells that drive ``u_slc0``'s clock, reset and scan pins on its north
+       edge
+   * - die height
+     - 308.00
+     -
+
+Partition origins are snapped to 0.576 um in x and 0.192 um in y. These are
+common multiples of the M3 to M7 track pitches (0.036, 0.048 and 0.064 um),
+so every partition pin and supply strap lies on a top track. The slice pitch
+is therefore 77.184 um rather than 69.12 + 8, which makes each slice channel
+8.064 um wide. Every plain channel between partitions stays under the
+specification's 12 um.
+
+Partition positions
+~~~~~~~~~~~~~~~~~~~
+
+All partitions are placed in orientation R0 and fixed (FIRM) before the
+standard cells are placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Instance
+     - x (um)
+     - y (um)
+     - x to (um)
+     - y to (um)
+   * - ``u_slc0``
+     - 31.104
+     - 234.048
+     - 160.272
+     - 303.168
+   * - ``u_slc1``
+     - 31.104
+     - 156.864
+     - 160.272
+     - 225.984
+   * - ``u_slc2``
+     - 31.104
+     - 79.680
+     - 160.272
+     - 148.800
+   * - ``u_slc3``
+     - 31.104
+     - 2.496
+     - 160.272
+     - 71.616
+   * - ``u_sch``
+     - 169.920
+     - 65.664
+     - 210.528
+     - 239.814
+
+``u_sch`` is centred on the slice column, so its west edge faces
+``u_slc1`` and ``u_slc2`` in full and the lower and upper parts of
+``u_slc0`` and ``u_slc3`` through the write-mux channel.
+
+West strip
+~~~~~~~~~~
+
+The strip holds the L2 request output stage, the return landing flops, the
+outstanding FIFOs and the credit allocator, next to the ``l2_*`` pins. It also
+carries the return trunk. Every one of the 1,088 return bits (four ports of
+256 data and 16 tag bits) goes from its landing flop to the same pin on the
+west edge of all four slices, so every bit runs the full height of the column
+and crosses the strip's middle. The trunk is vertical, so it uses M3, M5 and
+M7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Pitch (um)
+     - Tracks in 30 um
+     - Other use in the strip
+   * - M3
+     - 0.036
+     - 833
+     - cell pin access
+   * - M5
+     - 0.048
+     - 625
+     - supply straps, 0.384 um in 5.4 um
+   * - M7
+     - 0.064
+     - 469
+     - supply straps, 1.088 um in 10.8 um
+   * - total
+     -
+     - 1,927
+     -
+
+With the global router's derating of 25% on M3 to M7, about 1,400 tracks
+remain for 1,088 trunk bits and the request and credit wires. The slices take
+their return pins on the west edge on M4 and M6, on every other track, so the
+trunk turns into each slice on the layer of the pin. Horizontal wires can
+only cross the column in the slice channels and the north lane, because over
+a partition the top has M7 alone. The 212 request wires from ``u_sch`` to the
+request stage therefore run west through the slice channels.
+
+The strip is judged by global-route overflow, which ``scripts/top_strip_report.tcl``
+reports together with the pin density on each slice's west edge.
+
+Pins
+~~~~
+
+Pins are placed by the pin placer after a first global placement, within the
+edge regions below, so that each pin lands near the logic that uses it. Pins
+are on M4 along the west and east edges and on M5 along the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - Ports
+     - Edge
+     - Region
+   * - ``l2_*`` (1,308 pins)
+     - west
+     - the whole edge
+   * - ``wr_*`` (332 pins)
+     - east
+     - the height of ``u_sch``
+   * - ``clk``, ``rst_n``, ``cmd_*``, ``rsp_*``, ``scan_*`` (295 pins)
+     - north
+     - from 1 um east of the slice column to 1 um from the north-east corner
+
+The north pins stay east of the slice column because a pin above a slice
+could only reach its logic on M7, and the pins are on M5.
+
+Power grid
+~~~~~~~~~~
+
+The partitions carry their own grid up to M6, with horizontal M6 straps as
+supply pins. The top adds its rails and M5 and M6 straps in its own area, and
+M7 to M9 over the whole die. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 50
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Where and how it is joined
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails in the top's rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - top area only, to the rails by stacked vias
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - top area only
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole die, to the top's M6 and to each partition's M6 supply pins
+   * - M8
+     - horizontal
+     - 1.6
+     - 10
+     - whole die, VDD centred at y = 12.5 + 10k um, VSS 5 um above
+   * - M9
+     - vertical
+     - 1.6
+     - 10
+     - whole die, VDD centred at x = 12.5 + 10k um, VSS 5 um to the east
+
+Pitches are per VDD and VSS pair. The vias from M6 to M7 use a cut pitch of
+0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the arrays
+that the grid generator makes by default break the rule deck's via spacing.
+
+Bumps
+~~~~~
+
+Supply enters through bumps on M9, 16 um across, with each rail's bumps
+50 um apart in both directions and the two rails offset by 25 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Rail
+     - Bump centres (um)
+     - Count
+   * - VDD
+     - (12.5 + 50i, 12.5 + 50j), i = 0 to 3, j = 0 to 5
+     - 24
+   * - VSS
+     - (37.5 + 50i, 37.5 + 50j), i = 0 to 3, j = 0 to 5
+     - 24
+
+The M9 straps are laid so that a strap of the bump's own rail runs through
+the centre of every bump. The top's share of the static IR drop is the
+specification's 1.75% per rail, and it is computed from these bump positions
+as the feed points, not from every strap end. A bump is represented by three
+points on its strap, at its centre and 8 um above and below, because a single
+point overstates the drop of a thin M9 strap under a 16 um pad.
+
+Placement of the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own cells are placed in one region with the partitions fixed, at a
+target density of 0.5, timing-driven but not routability-driven. The placer's
+congestion estimate spreads each net evenly over its bounding box, and the
+request wires between the strip and ``u_sch`` span the whole slice column,
+where the top has M7 alone. The placer then keeps inflating cells for
+congestion that the router never sees, so we judge congestion by the global
+router's overflow instead.
+
+Rows are cut 2 um around every partition, so no cell sits against a
+partition's pins. After global placement the top's flops are stitched into
+its own eight chains (``scan_in[47:40]`` to ``scan_out[47:40]``) by location,
+and spare groups of about 2% of the top's cells, each with one scan flop, are
+spread over the top area. The partitions' chains pass through the RTL's
+``scan_in`` and ``scan_out`` wiring and are not touched by the top flow.
