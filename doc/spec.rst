@@ -303,6 +303,78 @@ Beat to word
        two beats are consecutive requests on one port, and part 1 writes the
        whole word
 
+Sizes and input-queue depth
+---------------------------
+
+The input-queue depth ``IQ_DEPTH`` is the one parameter that the plan leaves
+open (3 to 6 entries). It was meant to bring the placed total nearest
+113,000 instances once the first synthesis was in. The first Yosys mapping of
+each level, with ABC against the LVT slow corner, gave these counts at depth
+4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level
+     - Cells
+     - Copies
+     - Placed equivalent
+   * - ``rsv_slc``
+     - 28,093
+     - 4
+     - 112,372
+   * - ``rsv_sch``
+     - 18,162
+     - 1
+     - 18,162
+   * - ``rsv_top`` own logic
+     - 12,965
+     - 1
+     - 12,965
+   * - total
+     -
+     -
+     - 143,499
+
+The slice alone was also mapped at each allowed depth. The other levels were
+mapped at depth 4 only, since the depth changes only a few counter bits in
+the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - ``IQ_DEPTH``
+     - 3
+     - 4
+     - 5
+     - 6
+   * - ``rsv_slc`` cells
+     - 26,406
+     - 28,093
+     - 30,032
+     - 31,788
+   * - total with four slices
+     - 136,751
+     - 143,499
+     - 151,255
+     - 158,279
+
+Every depth is above the 113,000 estimate, because the slice is about 28,000
+cells rather than 20,000. Most of the difference is in its registers (8,449
+flops at depth 4: the lanes hold 4,320, the FP16 resolve pipeline and the
+read-ahead buffer most of the rest) and in the sixteen FP16 adders.
+
+Depth 3 is the one nearest the estimate, but it misses both throughput
+limits. The testbench's workload gave 0.8416 sectors per cycle at 4 samples
+and 0.4854 at 8 samples with depth 3, against 1.0000 and 0.5006 with depth 4
+(limits 0.98 and 0.49). At depth 3 a lane runs full while a port's beats
+arrive in bursts of two, and a full lane stops the whole port's return
+credits. ``IQ_DEPTH`` is therefore 4, and the design stands at about 143,000
+instances against the estimate of 113,000. These counts come from synthesis,
+before scan, tree and repair buffers; the placed counts are in the runs table.
+
 .. include:: spec/slice.rst
 .. include:: spec/scheduler.rst
 .. include:: spec/top.rst
