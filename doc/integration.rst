@@ -55,11 +55,11 @@ registers.
 Test
 ----
 
-Scan is full scan with 48 chains, ``scan_in[47:0]`` to ``scan_out[47:0]`` at
+Scan is full scan with 52 chains, ``scan_in[51:0]`` to ``scan_out[51:0]`` at
 the north edge, shifted at 100 MHz with ``scan_en`` high. Every clock gate is
-open while ``scan_en`` is high. Chains 0 to 31 run through the four slices
-(eight each, slice 0 first), chains 32 to 39 through the scheduler partition,
-and chains 40 to 47 through the top's own logic.
+open while ``scan_en`` is high. Chains 0 to 35 run through the four slices
+(nine each, slice 0 first), chains 36 to 43 through the scheduler partition,
+and chains 44 to 51 through the top's own logic.
 
 Power
 -----

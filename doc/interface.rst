@@ -102,7 +102,7 @@ Ports
      - in
      - north
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[47:0]``, ``scan_out[47:0]``
+   * - ``scan_in[51:0]``, ``scan_out[51:0]``
      - in, out
      - north
      - scan chains; ``scan_out`` is low in the RTL, before scan insertion

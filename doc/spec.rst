@@ -137,7 +137,7 @@ Slice (``rsv_slc``)
    * - ``sec_valid``, ``sec_data[255:0]``
      - out
      - the picked sector, two cycles after the pick
-   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - in, in, out
      - scan
 

@@ -7,6 +7,11 @@ module rsv_tb;
   localparam int OUTSTANDING_LIMIT = 128;
   localparam int CREDIT_CAP = 255;
 
+  // Cycles we allow between a job's last write and its answer being queued,
+  // and between a change of job state and STATUS showing it. The
+  // specification gives neither latency.
+  localparam int SETTLE_CYCLES = 16;
+
   // clock and reset
 
   real period_ns;
@@ -50,8 +55,8 @@ module rsv_tb;
   logic [7:0]   wr_credit;
 
   logic         scan_en;
-  logic [47:0]  scan_in;
-  logic [47:0]  scan_out;
+  logic [51:0]  scan_in;
+  logic [51:0]  scan_out;
 
   rsv_top dut (
     .clk(clk),
@@ -221,8 +226,6 @@ module rsv_tb;
   longint reset_end;
   bit ready_seen_after_reset;
 
-  int immediate_unsent;
-
   // Inputs for the next cycle, computed at the rising edge and put on the
   // pins at the falling edge, so that no bench write races the design's
   // sampling edge.
@@ -266,7 +269,6 @@ module rsv_tb;
       credit_todo[c] = 0;
       last_write_on_channel[c] = -100;
     end
-    immediate_unsent = 0;
   endfunction
 
   // expected responses
@@ -283,7 +285,7 @@ module rsv_tb;
   endfunction
 
   // STATUS as seen at the pins is exact only where nothing changed in the
-  // last 16 cycles, so the running and queued bits are checked where the
+  // last SETTLE_CYCLES cycles, so the running and queued bits are checked where the
   // job state is settled and the count is given a range.
   function automatic expectation_t status_expectation(logic [15:0] tag, longint now);
     expectation_t e;
@@ -296,7 +298,7 @@ module rsv_tb;
     e.value = 0;
     e.value_mask = 32'h0000_FFFC;
     e.count_high = jobs_ended_before(now);
-    e.count_low = jobs_ended_before(now - 16);
+    e.count_low = jobs_ended_before(now - SETTLE_CYCLES);
     e.cause_cycle = now;
     foreach (jobs[i]) begin
       if (!jobs[i].ended() || jobs[i].last_write_cycle >= now) begin
@@ -305,18 +307,74 @@ module rsv_tb;
     end
     recent = e.count_high != e.count_low;
     foreach (jobs[i]) begin
-      if (jobs[i].accepted_cycle >= now - 16) begin
+      if (jobs[i].accepted_cycle >= now - SETTLE_CYCLES) begin
         recent = 1;
       end
     end
-    if (!recent && unended.size() == 0) begin
+    if (recent) begin
+      return e;
+    end
+    if (unended.size() == 0) begin
       e.value_mask = 32'h0000_FFFF;
-    end else if (!recent && unended.size() >= 1 && unended[0].first_read_cycle >= 0
-                 && unended[0].first_read_cycle < now) begin
+    end else if (unended[0].first_read_cycle >= 0 && unended[0].first_read_cycle < now) begin
       e.value = unended.size() >= 2 ? 32'h3 : 32'h1;
       e.value_mask = 32'h0000_FFFF;
     end
     return e;
+  endfunction
+
+  // job places and held answers
+
+  function automatic int unended_jobs();
+    int count;
+    count = 0;
+    foreach (jobs[i]) begin
+      if (!jobs[i].ended()) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // A job may keep its place from its RESOLVE until its answer is queued.
+  // Past the settling time an ended job's answer is queued, unless two
+  // answers are held already, which holds the port anyway.
+  function automatic int places_maybe_held(longint now);
+    int count;
+    count = 0;
+    foreach (jobs[i]) begin
+      if (!jobs[i].responded && (!jobs[i].ended() || now - jobs[i].last_write_cycle <= SETTLE_CYCLES)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int answers_due(longint now);
+    int count;
+    count = 0;
+    foreach (expected_responses[i]) begin
+      if (expected_responses[i].cause_cycle >= 0 && expected_responses[i].cause_cycle < now) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Answers that the decoder must hold by now: those to packets, and those
+  // of jobs that ended more than the settling time ago.
+  function automatic int answers_surely_held(longint now);
+    int count;
+    count = 0;
+    foreach (expected_responses[i]) begin
+      if (!expected_responses[i].is_job && expected_responses[i].cause_cycle < now) begin
+        count++;
+      end else if (expected_responses[i].is_job && expected_responses[i].cause_cycle >= 0
+                   && expected_responses[i].cause_cycle < now - SETTLE_CYCLES) begin
+        count++;
+      end
+    end
+    return count;
   endfunction
 
   function automatic void expect_immediate(logic [7:0] opcode, logic [7:0] status, logic [15:0] tag,
@@ -333,7 +391,6 @@ module rsv_tb;
     e.count_high = 0;
     e.cause_cycle = now;
     expected_responses.push_back(e);
-    immediate_unsent++;
   endfunction
 
   // command decode at the pins
@@ -360,7 +417,6 @@ module rsv_tb;
           expectation_t e;
           e = status_expectation(tag, now);
           expected_responses.push_back(e);
-          immediate_unsent++;
         end else begin
           expect_immediate(opcode, 8'd2, tag, 0, now);
         end
@@ -384,16 +440,6 @@ module rsv_tb;
         end else begin
           tracked_job tracked;
           expectation_t e;
-          int unended;
-          unended = 0;
-          foreach (jobs[i]) begin
-            if (!jobs[i].ended()) begin
-              unended++;
-            end
-          end
-          if (unended >= 2) begin
-            fail("RESOLVE taken while a running and a queued job are held");
-          end
           job.build();
           tracked = new(job, tag, now);
           foreach (jobs[i]) begin
@@ -455,9 +501,6 @@ module rsv_tb;
       expectation_t e;
       e = expected_responses[match];
       expected_responses.delete(match);
-      if (!e.is_job) begin
-        immediate_unsent--;
-      end
       if (data[15:8] != e.status) begin
         fail($sformatf("response tag %h status %0d, expected %0d", e.tag, data[15:8], e.status));
       end
@@ -654,25 +697,22 @@ module rsv_tb;
         $display("cycle %0d rsp %h ready %0d", cycle, rsp_data, rsp_ready);
       end
       if (cmd_valid && cmd_ready) begin
+        if (unended_jobs() >= 2) begin
+          fail($sformatf("packet %h taken while a running and a queued job are held", cmd_data[31:0]));
+        end
+        if (answers_surely_held(cycle) >= 2) begin
+          fail($sformatf("packet %h taken while two answers are held", cmd_data[31:0]));
+        end
         commands_taken++;
         take_command(cmd_data, cycle);
-      end else if (cmd_valid && cmd_data[7:0] != 8'h03 && cycle > reset_end + 8) begin
-        bit caused;
-        caused = 0;
-        foreach (expected_responses[i]) begin
-          if (expected_responses[i].cause_cycle >= 0 && expected_responses[i].cause_cycle < cycle) begin
-            caused = 1;
-          end
-        end
-        if (!caused) begin
-          fail($sformatf("packet %h not taken with the response port idle", cmd_data[31:0]));
+      end else if (cmd_valid && cycle > reset_end + 8) begin
+        if (places_maybe_held(cycle) < 2 && answers_due(cycle) < 2) begin
+          fail($sformatf("packet %h not taken with a job place free and %0d answers due", cmd_data[31:0],
+                         answers_due(cycle)));
         end
       end
       if (rsp_valid && rsp_ready) begin
         check_response(rsp_data, cycle);
-      end
-      if (immediate_unsent > 2) begin
-        fail("more than two answers taken but not sent");
       end
 
       // L2 ports
@@ -783,9 +823,9 @@ module rsv_tb;
     command(packet(8'h02, 8'(index), 0));
   endtask
 
-  // Writes the job's registers and sends RESOLVE. Unnamed register bits
-  // are filled at random, since they must have no effect.
-  task automatic start_job(rsv_job job);
+  // Unnamed register bits are filled at random, since they must have no
+  // effect.
+  task automatic write_job_registers(rsv_job job);
     logic [31:0] noise;
     noise = $urandom;
     write_register(0, job.src_base);
@@ -794,7 +834,15 @@ module rsv_tb;
     write_register(3, job.rect_x_register() | (noise & 32'hC000_C000));
     write_register(4, job.rect_y_register() | (noise & 32'hC000_C000));
     write_register(5, job.format_register() | (noise & 32'hFFFF_FCEC));
+  endtask
+
+  task automatic resolve();
     command(packet(8'h03, 8'($urandom), 0));
+  endtask
+
+  task automatic start_job(rsv_job job);
+    write_job_registers(job);
+    resolve();
   endtask
 
   function automatic rsv_job make_job(int format, int samples8, int swizzle, int wcol, int height,
@@ -985,7 +1033,9 @@ module rsv_tb;
       for (int x = job.x0; x < job.x1; x++) begin
         for (int c = 0; c < 4; c++) begin
           int pattern;
-          pattern = $urandom_range(15);
+          logic sign;
+          pattern = $urandom_range(16);
+          sign = 1'($urandom);
           for (int s = 0; s < 8; s++) begin
             case (pattern)
               0: halves[s] = 16'h4CE2;
@@ -1003,6 +1053,8 @@ module rsv_tb;
               12: halves[s] = s == 0 ? 16'h8001 : 16'h0000;
               13: halves[s] = 16'h03FF;
               14: halves[s] = 16'h7BFF - 16'(s);
+              // A subnormal average of 2.5 units must round to 2: a tie to even
+              15: halves[s] = s < 2 ? {sign, job.count == 8 ? 15'h000A : 15'h0005} : {sign, 15'h0000};
               default: halves[s] = random_half();
             endcase
           end
@@ -1081,8 +1133,9 @@ module rsv_tb;
           y0 = 2 * $urandom_range(format == FORMAT_RGBA16F ? 7 : 15);
           y1 = y0 + 2 * $urandom_range(4, 1);
           job = make_job(format, samples8, swizzle, wcol, y1 + 2 * $urandom_range(3), x0, x1, y0, y1,
-                         32'(index + 1) << 12 | (format == FORMAT_RGBA16F && index % 2 ? 32'h4000_0000 : 0),
-                         32'h0400_0000 + (32'(index) << 10));
+                         32'(index + 1) << 12 | (format == FORMAT_RGBA16F && index % 2 ? 32'h4000_0000 : 0)
+                         | (index % 3 == 2 ? 32'h8000_0000 : 0),
+                         32'h0400_0000 + (32'(index) << 10) | (index % 2 ? 32'h8000_0000 : 0));
           for (int n = 0; n < 4; n++) begin
             port_latency[n] = 20 + 10 * n;
             port_jitter[n] = 20;
@@ -1239,6 +1292,13 @@ module rsv_tb;
       write_register(i, $urandom);
       read_register(i);
     end
+
+    // STATUS is read only: a write changes nothing and is not answered
+    write_register(6, 32'hFFFF_FFFF);
+    write_register(6, 32'h0001_0003);
+    for (int i = 0; i < 7; i++) begin
+      read_register(i);
+    end
     command(packet(8'h00, 8'h00, 0));
     command(packet(8'h04, 8'h01, 0));
     command(packet(8'h81, 8'h00, 0));
@@ -1294,14 +1354,20 @@ module rsv_tb;
     wait_idle(200);
   endtask
 
-  // a queued job, register writes while jobs run, and credits held back at the end of a job
+  // a queued job, packets held while both job places are full, and a job
+  // answer that finds the response queue full
   task automatic test_queue();
     rsv_job first;
     rsv_job second;
     rsv_job third;
+    rsv_job fourth;
+    rsv_job fifth;
     tracked_job first_tracked;
     tracked_job second_tracked;
+    tracked_job fourth_tracked;
+    longint taken_before;
     int held;
+    logic [15:0] fifth_tag;
 
     credit_auto = 0;
     first = make_job(FORMAT_RGBA8, 0, SWIZZLE_LINEAR, 4, 32, 0, 96, 0, 32, 32'h0011_0000, 32'h0050_0000);
@@ -1320,18 +1386,18 @@ module rsv_tb;
     run_job(first, first_tracked);
     run_job(second, second_tracked);
 
-    // the next job's registers, written while both are held
-    write_register(0, third.src_base);
-    write_register(1, third.dst_base);
-    write_register(2, third.surface_register());
-    write_register(3, third.rect_x_register());
-    write_register(4, third.rect_y_register());
-    write_register(5, third.format_register());
-    wait_cycles(200);
-    read_register(6);
-
+    // Offered while both places are full, so every packet waits for the
+    // first job's last credit.
+    taken_before = commands_taken;
     fork
-      command(packet(8'h03, 8'h00, 0));
+      begin
+        write_register(6, 32'hFFFF_FFFF);
+        write_register(2, 32'h0010_0000);
+        resolve();
+        write_job_registers(third);
+        read_register(6);
+        resolve();
+      end
     join_none
 
     while (first_tracked.writes_done + 1 < first_tracked.job.image.size()) begin
@@ -1341,10 +1407,52 @@ module rsv_tb;
     if (first_tracked.ended()) begin
       fail("first job ended without its last credit");
     end
+    if (commands_taken != taken_before) begin
+      fail("a packet was taken while a running and a queued job are held");
+    end
     credit_todo[held] = 1;
     wait_job_ended(first_tracked, 2000);
     credit_auto = 1;
     wait_idle(20000);
+
+    // The job's answer finds two READ answers held behind a stalled
+    // response port, so the next RESOLVE must wait for the port.
+    fourth = make_job(FORMAT_RGBA8, 1, SWIZZLE_STANDARD, 2, 8, 0, 64, 0, 8, 32'h0053_0000, 32'h0054_0000);
+    fifth = make_job(FORMAT_RGBA16F, 0, SWIZZLE_LINEAR, 2, 8, 0, 32, 2, 6, 32'h4055_0000, 32'h0056_0000);
+    run_job(fourth, fourth_tracked);
+    write_job_registers(fifth);
+    while (fourth_tracked.first_read_cycle < 0) begin
+      @(negedge clk);
+    end
+    rsp_hold_until = cycle + 100000;
+    read_register(1);
+    read_register(6);
+    fifth_tag = 16'(next_tag);
+    fork
+      resolve();
+    join_none
+    wait_job_ended(fourth_tracked, 5000);
+    wait_cycles(300);
+    if (find_job(fifth_tag) != null) begin
+      fail("RESOLVE taken while two answers are held");
+    end
+    rsp_hold_until = 0;
+    wait_idle(20000);
+    if (find_job(fifth_tag) == null) begin
+      fail("RESOLVE after the stalled answers was never run");
+    end
+
+    // READs back to back across a job's last writes, so that a packet
+    // answer and the job's answer meet at the response queue
+    third = make_job(FORMAT_RGBA8, 0, SWIZZLE_DISPLAY, 2, 8, 0, 64, 0, 8, 32'h0057_0000, 32'h0058_0000);
+    run_job(third, first_tracked);
+    while (first_tracked.writes_done + 4 < first_tracked.job.image.size()) begin
+      @(negedge clk);
+    end
+    for (int i = 0; i < 60; i++) begin
+      read_register(i % 7);
+    end
+    wait_idle(5000);
   endtask
 
   // reset in mid-traffic, and accesses in the first cycle after it
@@ -1406,6 +1514,18 @@ module rsv_tb;
     end
     rsp_hold_until = 0;
     reset_for(2);
+
+    // one-cycle resets at different points of the drain
+    for (int i = 0; i < 4; i++) begin
+      job = make_job(FORMAT_RGBA8, i % 2, SWIZZLE_LINEAR, 4, 32, 0, 128, 0, 32, 32'h0064_0000 + (32'(i) << 12),
+                     32'h0065_0000 + (32'(i) << 12));
+      run_job(job, tracked);
+      while (tracked.writes_done < 5 + 9 * i) begin
+        @(negedge clk);
+      end
+      wait_cycles(i);
+      reset_for(1);
+    end
 
     // the engine must run normally afterwards
     job = make_job(FORMAT_RGB10A2, 1, SWIZZLE_STANDARD, 2, 8, 16, 48, 2, 6, 32'h0017_0000, 32'h0063_0000);

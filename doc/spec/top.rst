@@ -258,12 +258,12 @@ No partition instance has a parameter override.
      - SCH to slice ``k``
    * - ``pick_slot``
      - SCH to every slice
-   * - ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``
+   * - ``scan_in[9k+8:9k]``, ``scan_out[9k+8:9k]``
      - slice ``k``, for ``k`` of 0 to 3
-   * - ``scan_in[39:32]``, ``scan_out[39:32]``
+   * - ``scan_in[43:36]``, ``scan_out[43:36]``
      - SCH
-   * - ``scan_in[47:40]``, ``scan_out[47:40]``
-     - the top's own chains, stitched at scan insertion; ``scan_out[47:40]``
+   * - ``scan_in[51:44]``, ``scan_out[51:44]``
+     - the top's own chains, stitched at scan insertion; ``scan_out[51:44]``
        is low in the RTL
    * - ``scan_en``
      - every partition and the test enable of every top clock gate

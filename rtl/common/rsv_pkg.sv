@@ -41,7 +41,7 @@ package rsv_pkg;
   localparam int TAG_SEQ_LSB = 10;
 
   // scan chains per level
-  localparam int SLC_CHAINS = 8;
+  localparam int SLC_CHAINS = 9;
   localparam int SCH_CHAINS = 8;
   localparam int TOP_CHAINS = 8;
   localparam int SCAN_CHAINS = SLICES * SLC_CHAINS + SCH_CHAINS + TOP_CHAINS;

@@ -36,9 +36,9 @@ module rsv_slc
   // scan
   input  logic          scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [7:0]    scan_in,
+  input  logic [8:0]    scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [7:0]    scan_out
+  output logic [8:0]    scan_out
 );
 
   localparam int ENTRY_BITS = 13 + BEAT_BITS;

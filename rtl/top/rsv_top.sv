@@ -62,8 +62,8 @@ module rsv_top
 
   // scan, north edge
   input  logic         scan_en,
-  input  logic [47:0]  scan_in,
-  output logic [47:0]  scan_out
+  input  logic [51:0]  scan_in,
+  output logic [51:0]  scan_out
 );
 
   // reset distribution
@@ -278,8 +278,8 @@ module rsv_top
     .sec_valid(sec_valid[0]),
     .sec_data(sec_data[255:0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:0]),
-    .scan_out(scan_out[7:0])
+    .scan_in(scan_in[8:0]),
+    .scan_out(scan_out[8:0])
   );
 
   rsv_slc u_slc1 (
@@ -303,8 +303,8 @@ module rsv_top
     .sec_valid(sec_valid[1]),
     .sec_data(sec_data[511:256]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:8]),
-    .scan_out(scan_out[15:8])
+    .scan_in(scan_in[17:9]),
+    .scan_out(scan_out[17:9])
   );
 
   rsv_slc u_slc2 (
@@ -328,8 +328,8 @@ module rsv_top
     .sec_valid(sec_valid[2]),
     .sec_data(sec_data[767:512]),
     .scan_en(scan_en),
-    .scan_in(scan_in[23:16]),
-    .scan_out(scan_out[23:16])
+    .scan_in(scan_in[26:18]),
+    .scan_out(scan_out[26:18])
   );
 
   rsv_slc u_slc3 (
@@ -353,8 +353,8 @@ module rsv_top
     .sec_valid(sec_valid[3]),
     .sec_data(sec_data[1023:768]),
     .scan_en(scan_en),
-    .scan_in(scan_in[31:24]),
-    .scan_out(scan_out[31:24])
+    .scan_in(scan_in[35:27]),
+    .scan_out(scan_out[35:27])
   );
 
   // write mux
@@ -407,14 +407,14 @@ module rsv_top
     .wr_strb(wr_strb),
     .wr_credit(wr_credit),
     .scan_en(scan_en),
-    .scan_in(scan_in[39:32]),
-    .scan_out(scan_out[39:32])
+    .scan_in(scan_in[43:36]),
+    .scan_out(scan_out[43:36])
   );
 
   // The top's own chains are stitched at scan insertion.
   logic [7:0] unused_scan_in;
 
-  assign unused_scan_in = scan_in[47:40];
-  assign scan_out[47:40] = '0;
+  assign unused_scan_in = scan_in[51:44];
+  assign scan_out[51:44] = '0;
 
 endmodule
