@@ -378,3 +378,5 @@ before scan, tree and repair buffers; the placed counts are in the runs table.
 .. include:: spec/slice.rst
 .. include:: spec/scheduler.rst
 .. include:: spec/top.rst
+.. include:: spec/floorplan.rst
+.. include:: spec/floorplan_top.rst

@@ -58,21 +58,17 @@ the package over the file::
     verilator --binary --top-module rsv_model_check model/rsv_model_pkg.sv model/rsv_model_check.sv
     obj_dir/Vrsv_model_check
 
-It reported 2,010 vectors checked and no mismatch. An earlier file of 6,010
-vectors from the same script also matched. The bench also checks the
-model at time zero in every run against hand-derived values: four samples of
-20000.0 give 0x4CE2, samples 1.0, 1.0, 1.0 and 2^-11 give 0x3A00 (0.75, the
-tree's sum of 3.0 divided by four), and pixel (5, 3) of a standard-tiled tile
-at 4 bytes lies at offset 0x074.
+It reported 2,010 vectors checked and no mismatch, also after the final
+clamp to infinity was taken out of the model (no average exceeds 65504). An
+earlier file of 6,010 vectors from the same script also matched.
 
-Two points of the interface specification were settled while the model was
-written. Its example in Resolve gives 1.0 (0x3C00) for samples 1.0, 1.0, 1.0
-and 2^-11, which does not follow from the rule it states. The model follows
-the rule. Its offset table in Surfaces lists the low bits of a standard tile
-at 4 bytes as y1 x1 y0 x0, which disagrees with its own example and with the
-slice bank layout (``w = {y[0], x[1]}``). The model follows the example, so a
-sector holds two rows of 16 bytes (bits 5 down to 2 are y1 y0 x1 x0), and
-the RTL agrees.
+The bench also checks the model at time zero in every run against the
+examples of the interface specification (Resolve and Surfaces): four
+samples of 20000.0 give 0x4CE2, samples 1.0, 1.0, 1.0 and 2^-11 give 0x3A00
+(0.75, the tree's sum of 3.0 divided by four), and pixel (5, 3) of a
+standard-tiled tile at 4 bytes lies at offset 0x074. At 4 bytes a
+standard-tiled sector therefore holds two rows of 16 bytes, because offset
+bits 5 down to 2 are y1 y0 x1 x0.
 
 Testbench
 ---------
@@ -82,7 +78,7 @@ falling edge, and every check samples at the rising edge, so the bench never
 races the design's sampling edge. Each run ends with ``BENCH PASS``, or prints
 ``BENCH FAIL`` with the cycle and the reason and stops with ``$error`` or
 ``$fatal``. A watchdog stops any run after 25,000 cycles (the workload takes
-about 6,600), and every wait for a job has its own limit.
+about 6,500), and every wait for a job has its own limit.
 
 Command driver
 ~~~~~~~~~~~~~~
@@ -125,11 +121,11 @@ Checks at the pins
        been settled for 16 cycles, and otherwise its count lies between the
        jobs ended 16 cycles earlier and those ended by then. Unknown opcodes
        and registers get status 2, rejected jobs status 1, both with data 0.
-       A job's answer carries its sector count and comes after its last
-       write, with all its source sectors read. A packet other than
-       ``RESOLVE`` is taken in the cycle it is offered when no answer is due.
-       A ``RESOLVE`` is never taken while two accepted jobs have not ended.
-       At most two answers to packets are unsent.
+       A ``WRITE`` to ``STATUS`` gets no answer. A job's answer carries its
+       sector count and comes after its last write, with all its source
+       sectors read. No packet is taken while two accepted jobs have not
+       ended, or while two answers are held. Every other packet is taken in
+       the cycle it is offered (see below).
    * - L2 requests
      - Each request is on the port given by its address hash, reads a source
        sector of the running or queued job that has not been read before,
@@ -152,11 +148,52 @@ Checks at the pins
    * - End of run
      - Every answer was sent and every read was answered.
 
+Job places and held answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder's two job places and its two answer slots cannot be seen
+directly, and the interface specification gives no latency from a job's
+last write to its answer entering the response queue. The bench therefore
+allows 16 cycles for it, the same settling time as for ``STATUS``, and counts
+as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Count
+     - Rule at the pins
+   * - Places surely full
+     - Two accepted jobs have not made their last write. No packet of any
+       kind may be taken.
+   * - Answers surely held
+     - Answers to packets taken earlier, plus answers of jobs that made
+       their last write more than 16 cycles ago, all still unsent. At two,
+       no packet may be taken.
+   * - Places possibly full
+     - Jobs whose answer is unsent and that have not made their last write,
+       or made it within 16 cycles.
+   * - Answers possibly held
+     - Every unsent answer whose cause has happened.
+
+A packet that is offered and not taken is an error unless one of the two
+possible counts is at two. For example, with job A running, job B queued
+and the response port idle, a ``WRITE`` may wait until 16 cycles after A's
+last write. If instead A runs alone and two ``READ`` answers are stuck
+behind ``rsp_ready`` when A ends, A keeps its place until the port moves.
+The possible answers count then stays at two, so the bench accepts that
+wait however long it is.
+
+Past the 16 cycles, an ended job whose answer is still unsent has either
+queued its answer or found two answers ahead of it, which holds the port
+anyway. So the allowance never hides a port held for no reason for longer
+than 16 cycles.
+
 Runs
 ----
 
 Every run is one ``+test`` entry of the bench. The ten runs take about 4
-seconds of Verilator time together, of which the workload takes 1.1.
+seconds of Verilator time together, of which the workload takes about 1.
 
 .. list-table::
    :header-rows: 1
@@ -176,13 +213,17 @@ seconds of Verilator time together, of which the workload takes 1.1.
    * - ``matrix``
      - One job for each of the 18 formats, sample counts and swizzles, with
        random aligned rectangles that cover regions in part, surfaces 2 to 4
-       columns wide, and L2 latencies of 20 to 50 cycles with jitter.
-     - Formats and swizzles, partly covered regions
+       columns wide, and L2 latencies of 20 to 50 cycles with jitter. Every
+       second job has address bit 39 set in its destination, and every third
+       in its source.
+     - Formats and swizzles, partly covered regions, the top address bit
    * - ``fp16``
      - RGBA16F at 4 and 8 samples in every swizzle, with samples drawn per
        pixel channel from patterns: equal large values, 65504 with -65504,
        1.0 with 2^-11, all -0, mixed zeros, infinities of one and of both
-       signs, NaNs, sums that underflow, subnormal sums, and random values.
+       signs, NaNs, sums that underflow, subnormal sums, subnormal averages
+       that fall on a tie (2.5 units of 2^-24, which must give 2), and random
+       values.
      - Design review, row 3
    * - ``credits``
      - A job whose 16 sectors all fall on channel 0, fed one credit at a
@@ -203,24 +244,34 @@ seconds of Verilator time together, of which the workload takes 1.1.
        job, data checks only.
      - Design review, row 7
    * - ``config``
-     - Reads of every register after reset, writes and read-back, unknown
-       opcodes and registers, each job check broken on its own (format 3,
-       swizzle 3, ``WCOL`` 0, empty in x and in y, unaligned ``X0``, ``X1``,
-       ``Y0`` and ``Y1``, past the width and the height, and a 2-pixel ``X0``
-       at 8 bytes), with no traffic allowed. Then accepted edge cases and an
-       aligned rectangle covering part of one region.
-     - Design review, row 4; configuration errors
+     - Reads of every register after reset, writes and read-back, two
+       ``WRITE`` packets to ``STATUS`` followed by a read of every register,
+       unknown opcodes and registers, each job check broken on its own
+       (format 3, swizzle 3, ``WCOL`` 0, empty in x and in y, unaligned
+       ``X0``, ``X1``, ``Y0`` and ``Y1``, past the width and the height, and a
+       2-pixel ``X0`` at 8 bytes), with no traffic allowed. Then accepted edge
+       cases and an aligned rectangle covering part of one region.
+     - Design review, row 4; configuration errors; ``WRITE`` to ``STATUS``
    * - ``queue``
-     - Job A (RGBA8) with job B (RGBA16F, 8 samples) queued, the next job's
-       registers written while both are held, a ``STATUS`` read, and a third
-       ``RESOLVE`` that must wait. A's last credit is held for 400 cycles.
-     - Design review, row 12; reconfiguration
+     - Job A (RGBA8) with job B (RGBA16F, 8 samples) queued and A's last
+       credit held for 400 cycles. Meanwhile a ``WRITE`` to ``STATUS``, a
+       rejected ``RESOLVE``, the next job's registers, a ``STATUS`` read and
+       a third ``RESOLVE`` are offered, and none may be taken until A ends.
+       Then a job whose answer finds two ``READ`` answers held behind a
+       stalled response port, with a ``RESOLVE`` offered that must wait
+       for the port. Last, 60 ``READ`` packets back to back across a job's
+       final writes, so that a packet answer and the job's answer reach the
+       response queue together.
+     - Design review, row 12; job places and the response queue;
+       reconfiguration
    * - ``reset``
      - Reset for four cycles during a job's reads and writes, with commands,
        return beats and credits offered throughout. At ``E + 1`` a register
        write and a credit on every channel, then a job fed exactly its
        credits, channel 0 late. Then a two-cycle reset with answers waiting
-       behind a stalled response port, and a final job.
+       behind a stalled response port. Then eight one-cycle resets while
+       every slice drains, each one cycle later in the drain than the last,
+       with the next job's first register write at ``E + 1``, and a final job.
      - Design review, row 2; reset
    * - ``regions``
      - A 1024 by 2 pixel RGBA8 job (32 regions) with port 0 stalled for
@@ -233,10 +284,10 @@ Results
 -------
 
 Results of ``signoff run`` with ``--only design,bench`` on the three
-configurations, with the RTL that has the port enable in its reset stages, and
-of the bench built directly with Verilator 5.046 on the same sources. The
-design check passed at every level, and the bench gave the same result at
-every level:
+configurations, and of the bench built directly with Verilator 5.046 on the
+same sources, after the command-port checks were brought up to the current
+interface specification (Command packets, Responses). The design check
+passed at every level, and every run passed at every level:
 
 .. list-table::
    :header-rows: 1
@@ -244,20 +295,23 @@ every level:
 
    * - Run
      - Result
-     - Cause as seen at the pins
+     - Notes
    * - ``workload``
      - pass
-     - ``sectors_per_cycle_4x`` 0.9606 (limit 0.98), ``sectors_per_cycle_8x``
-       0.5006 (limit 0.49). Reads run at four a cycle without a gap, and
-       the 4-sample job loses single write cycles, about one in 25.
-   * - ``matrix``, ``fp16``, ``backpressure``, ``config``, ``queue``
-     - fail
-     - After a second ``RESOLVE`` is taken, the next ``WRITE`` or ``READ`` is
-       held with ``cmd_ready`` low until the running job ends, although no
-       answer is due. The interface specification (Command packets) takes
-       every packet but ``RESOLVE`` in the cycle it is offered. With that one
-       check switched off in a scratch build, the first four runs passed, and
-       ``queue`` stalled because its register writes stayed held.
+     - ``sectors_per_cycle_4x`` 1.0000 (limit 0.98), ``sectors_per_cycle_8x``
+       0.5006 (limit 0.49), 6,450 cycles.
+   * - ``matrix``, ``fp16``, ``backpressure``, ``config``
+     - pass
+     - These failed on the earlier rule, which took every packet but
+       ``RESOLVE`` at once. The decoder holds every packet while both job
+       places are full, as the interface specification states (Command
+       packets).
+   * - ``queue``
+     - pass
+     - The packets offered while both places are full are held for the
+       400 cycles of A's missing credit and taken within a cycle of A's
+       answer. The ``RESOLVE`` behind the stalled answers was held for 300
+       cycles after the job ended.
    * - ``credits``
      - pass
      - A credit on the pin was spent within 7 cycles at most.
@@ -265,9 +319,52 @@ every level:
      - pass
      - No error.
 
-Before the port enable, ``reset`` failed: after the two-cycle reset,
-``rsp_valid`` rose at ``E + 1`` with the answer to a ``READ`` taken before
-the reset.
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Both were run with ``signoff run signoff/rsv_top.toml``, using ``--only
+mutants`` and ``--only coverage``, on the same sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Run
+     - Result
+     - Survivors or misses
+   * - Mutants, with the command-port checks updated
+     - 27 of 30 drawn over all modules, 19 of 20 in control logic (5 minutes
+       on 6 cores)
+     - 17, 24, 29, 92
+   * - Mutants, with the tests below
+     - 29 of 30, 19 of 20 (13 minutes on 2 cores)
+     - 29, 92
+   * - Coverage, before the back-to-back ``READ`` packets in ``queue``
+     - lines 99.8% (1,126 of 1,128), branches 99.7% (369 of 370)
+     - a job answer and a packet answer queued in the same cycle
+   * - Coverage, with the tests below
+     - lines 100% (1,128), branches 100% (370), in 2 minutes on 2 cores
+     - none
+
+The new tests answer two survivors and the one coverage miss. Mutant 17
+cleared bit 39 of the destination address in one slice's address path. No
+job had that bit set, so ``matrix`` now sets it in the source and
+destination bases. Mutant 24 rounded every tie of the final FP16 rounding
+up. Ties only occur for subnormal averages, since dividing a normal sum by 4
+or 8 is exact, so the ``fp16`` run now draws a pattern whose average is 2.5
+units of 2^-24, which must round to 2. The coverage miss was a job's answer
+and a ``READ`` answer entering an empty response queue together, which the
+back-to-back ``READ`` packets at the end of ``queue`` now reach.
+
+Two survivors cannot be seen at the pins. Mutant 29 changes the priority
+between two candidates of the write pick. The interface specification
+leaves the order of writes free, and the channel spacing and credit checks
+still hold. Mutant 92 drops the reset of the drain's fill strobe in one
+slice. It shows only after a reset of one cycle, when the strobe writes a
+stale word into a read-ahead slot that is always filled again before it is
+picked. The eight one-cycle resets in ``reset`` were added for it. A build of
+the mutated design with the current bench still passes ``reset`` with
+mutant 92 on, as expected.
 
 Not covered
 -----------
@@ -276,13 +373,13 @@ Not covered
   half up) has no bench switch yet. Its same-channel spacing of four cycles
   and its alpha rule need a model change that goes with the revision.
 - Scan ports are held at 0. Scan shift is simulated by its own script.
-- The limit of two unsent answers is checked for packet answers only, since
-  a job that ends while two are held may have to wait at the write port.
+- The bench allows 16 cycles from a job's last write to its answer being
+  queued, and from a change of job state to ``STATUS`` showing it, because
+  the specification gives neither latency.
 - ``STATUS`` running and queued bits are checked only where the job state has
-  been settled for 16 cycles.
-- A ``WRITE`` to ``STATUS``, and a rejected ``RESOLVE`` offered while both
-  job places are full, are not sent, because the specification does not give
-  their outcome.
+  been settled for 16 cycles. The running bit of a job whose answer waits
+  for room cannot be read, because ``cmd_ready`` is low for as long as it
+  waits.
 
 The following properties are internal and rest on assertions in the RTL,
 not on this bench:

@@ -203,7 +203,7 @@ package rsv_model_pkg;
 
     // Divide by the count exactly, then round once to binary16. The value
     // is magnitude * 2^-scale, and a result that underflows to zero keeps
-    // the sign of the sum as IEEE 754 rounding does.
+    // the sign of the sum. No average exceeds 65504, so nothing overflows.
     negative = level[0] < 0;
     magnitude = negative ? -level[0] : level[0];
     scale = count == 8 ? 27 : 26;
@@ -212,9 +212,6 @@ package rsv_model_pkg;
     ulp_exponent = exponent < -14 ? -24 : exponent - 10;
     quotient = shift_round_even(magnitude, ulp_exponent + scale);
     encoded = (longint'(ulp_exponent + 24) << 10) + quotient;
-    if (encoded >= 64'h7C00) begin
-      encoded = 64'h7C00;
-    end
     return {negative, encoded[14:0]};
   endfunction
 
@@ -246,7 +243,6 @@ package rsv_model_pkg;
     tx = 5'(x);
     ty = 5'(y);
     if (swizzle == SWIZZLE_STANDARD && bytes == 4) begin
-      // the offset example of the interface specification puts y0 above x1
       return int'({ty[4], tx[4], ty[3], tx[3], ty[2], tx[2], ty[1], ty[0], tx[1], tx[0], 2'b00});
     end
     if (swizzle == SWIZZLE_STANDARD) begin

@@ -285,8 +285,8 @@ module rsv_tb;
   endfunction
 
   // STATUS as seen at the pins is exact only where nothing changed in the
-  // last SETTLE_CYCLES cycles, so the running and queued bits are checked where the
-  // job state is settled and the count is given a range.
+  // settling time, so the running and queued bits are checked where the job
+  // state is settled and the count is given a range.
   function automatic expectation_t status_expectation(logic [15:0] tag, longint now);
     expectation_t e;
     tracked_job unended [$];
@@ -1515,12 +1515,13 @@ module rsv_tb;
     rsp_hold_until = 0;
     reset_for(2);
 
-    // one-cycle resets at different points of the drain
-    for (int i = 0; i < 4; i++) begin
-      job = make_job(FORMAT_RGBA8, i % 2, SWIZZLE_LINEAR, 4, 32, 0, 128, 0, 32, 32'h0064_0000 + (32'(i) << 12),
-                     32'h0065_0000 + (32'(i) << 12));
+    // One-cycle resets while every slice drains, one cycle later each
+    // time, so that the reset meets each word of a sector copy.
+    for (int i = 0; i < 8; i++) begin
+      job = make_job(i < 4 ? FORMAT_RGBA8 : FORMAT_RGBA16F, i % 2, SWIZZLE_LINEAR, 4, 32, 0, 128, 0, 32,
+                     32'h0064_0000 + (32'(i) << 12), 32'h0065_0000 + (32'(i) << 12));
       run_job(job, tracked);
-      while (tracked.writes_done < 5 + 9 * i) begin
+      while (tracked.writes_done < 12) begin
         @(negedge clk);
       end
       wait_cycles(i);
