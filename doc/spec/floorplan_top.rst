@@ -1,7 +1,7 @@
 Die floorplan
 -------------
 
-The top level is a rectangle of 215.4 by 308 um, 1.43 times as tall as it is
+The top level is a rectangle of 217.8 by 320 um, 1.47 times as tall as it is
 wide. The four slices stand in one column, ``u_slc0`` at the north, with a
 strip of top area on their west side and ``u_sch`` against the east edge. All
 of the top's own logic sits in the area that the partitions leave free: the
@@ -24,9 +24,10 @@ Sizes
 The die is derived from the partitions' outlines, which their floorplans set
 at 129.168 by 69.12 um for the slice and 40.608 by 174.15 um for SCH. The
 height is the slice column plus a lane above it, and the width is the strip,
-a slice, the write-mux channel and SCH. That gives 1.43 rather than the
-planned 1.5, which would cost about 2,600 um2 of empty rows at the north
-edge.
+a slice, the write-mux channel and SCH.
+
+Every plain channel is made as wide as the specification's 12 um allows,
+because the channels carry every wire that crosses the slice column.
 
 .. list-table::
    :header-rows: 1
@@ -45,16 +46,16 @@ edge.
      - 129.17
      - slice outline
    * - write-mux channel
-     - 9.65
-     - rows for the write mux after the 2 um row halo on each side
+     - 11.95
+     - the write mux, and the wires between the column and ``u_sch``
    * - ``u_sch``
      - 40.61
      - SCH outline
    * - east lane
-     - 4.87
+     - 4.97
      - port buffers of the 332 write pins, outside the 2 um row halo
    * - die width
-     - 215.40
+     - 217.80
      -
 
 .. list-table::
@@ -65,25 +66,24 @@ edge.
      - um
      - Reason
    * - south margin
-     - 2.50
+     - 2.88
      - core margin and the rest of the grid snap
    * - four slices and three channels
-     - 300.67
-     - 4 x 69.12 + 3 x 8.064
+     - 312.19
+     - 4 x 69.12 + 3 x 11.904
    * - north lane
-     - 4.83
+     - 4.93
      - cells that drive ``u_slc0``'s clock, reset and scan pins on its north
        edge
    * - die height
-     - 308.00
+     - 320.00
      -
 
 Partition origins are snapped to 0.576 um in x and 0.192 um in y. These are
 common multiples of the M3 to M7 track pitches (0.036, 0.048 and 0.064 um),
 so every partition pin and supply strap lies on a top track. The slice pitch
-is therefore 77.184 um rather than 69.12 + 8, which makes each slice channel
-8.064 um wide. Every plain channel between partitions stays under the
-specification's 12 um.
+is therefore 81.024 um, which makes each slice channel 11.904 um wide, just
+under the specification's 12 um.
 
 Partition positions
 ~~~~~~~~~~~~~~~~~~~
@@ -102,33 +102,35 @@ standard cells are placed.
      - y to (um)
    * - ``u_slc0``
      - 31.104
-     - 234.048
+     - 245.952
      - 160.272
-     - 303.168
+     - 315.072
    * - ``u_slc1``
      - 31.104
-     - 156.864
+     - 164.928
      - 160.272
-     - 225.984
+     - 234.048
    * - ``u_slc2``
      - 31.104
-     - 79.680
+     - 83.904
      - 160.272
-     - 148.800
+     - 153.024
    * - ``u_slc3``
      - 31.104
-     - 2.496
+     - 2.880
      - 160.272
-     - 71.616
+     - 72.000
    * - ``u_sch``
-     - 169.920
-     - 65.664
-     - 210.528
-     - 239.814
+     - 172.224
+     - 71.808
+     - 212.832
+     - 245.958
 
-``u_sch`` is centred on the slice column, so its west edge faces
-``u_slc1`` and ``u_slc2`` in full and the lower and upper parts of
-``u_slc0`` and ``u_slc3`` through the write-mux channel.
+``u_sch`` is centred on the slice column, so its west edge faces ``u_slc1``,
+``u_slc2`` and the three channels around them. The top area above and below
+``u_sch`` is wide (about 56 by 72 um on each side), and takes the command
+decoder at the north and the part of the write mux that collects the sectors
+of ``u_slc0`` and ``u_slc3``.
 
 West strip
 ~~~~~~~~~~
@@ -174,8 +176,9 @@ only cross the column in the slice channels and the north lane, because over
 a partition the top has M7 alone. The 212 request wires from ``u_sch`` to the
 request stage therefore run west through the slice channels.
 
-The strip is judged by global-route overflow, which ``scripts/top_strip_report.tcl``
-reports together with the pin density on each slice's west edge.
+The strip is judged by global-route overflow. ``scripts/top_strip_report.tcl``
+reports it for the strip, each channel, each slice and the whole die, together
+with the pin density on each slice's west edge.
 
 Pins
 ~~~~
@@ -197,7 +200,7 @@ are on M4 along the west and east edges and on M5 along the north edge.
    * - ``wr_*`` (332 pins)
      - east
      - the height of ``u_sch``
-   * - ``clk``, ``rst_n``, ``cmd_*``, ``rsp_*``, ``scan_*`` (295 pins)
+   * - ``clk``, ``rst_n``, ``cmd_*``, ``rsp_*``, ``scan_*`` (303 pins)
      - north
      - from 1 um east of the slice column to 1 um from the north-east corner
 
@@ -294,8 +297,10 @@ congestion that the router never sees, so we judge congestion by the global
 router's overflow instead.
 
 Rows are cut 2 um around every partition, so no cell sits against a
-partition's pins. After global placement the top's flops are stitched into
-its own eight chains (``scan_in[47:40]`` to ``scan_out[47:40]``) by location,
-and spare groups of about 2% of the top's cells, each with one scan flop, are
-spread over the top area. The partitions' chains pass through the RTL's
-``scan_in`` and ``scan_out`` wiring and are not touched by the top flow.
+partition's pins. After global placement the top's flops are stitched into its
+own eight chains (``scan_in[51:44]`` to ``scan_out[51:44]``) by location, and
+spare groups of about 2% of the top's cells, each with one scan flop, are set
+on a grid over the core. A group whose site falls on a partition moves to the
+top area just below it, so most groups end up in the channels. The partitions'
+chains pass through the RTL's ``scan_in`` and ``scan_out`` wiring and are not
+touched by the top flow.

@@ -1,0 +1,74 @@
+# Chirchiq-RSV top level, with the partitions as hardened macros
+
+export PLATFORM = asap7
+export DESIGN_NAME = rsv_top
+export DESIGN_NICKNAME = rsv_top
+
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+export TOP_FLOW_DIR PROJECT_ROOT
+
+# partition abstracts, one Liberty view a corner
+SLC_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow/rsv_slc/results/asap7/rsv_slc/base
+SCH_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow/rsv_sch/results/asap7/rsv_sch/base
+export ADDITIONAL_LEFS = $(SLC_ABSTRACT_DIR)/rsv_slc.lef $(SCH_ABSTRACT_DIR)/rsv_sch.lef
+export ADDITIONAL_LIBS = $(SLC_ABSTRACT_DIR)/rsv_slc_slow.lib $(SCH_ABSTRACT_DIR)/rsv_sch_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
+export ADDITIONAL_FAST_LIBS = $(SLC_ABSTRACT_DIR)/rsv_slc_fast.lib $(SCH_ABSTRACT_DIR)/rsv_sch_fast.lib
+
+# synthesis
+# The partitions come in as black boxes from their Liberty views. Their RTL is
+# left out, because slang elaborates a blackboxed module's body and then gives
+# the instance that module's generate variables as parameters.
+export SYNTH_HDL_FRONTEND = slang
+TOP_RTL ?= $(PROJECT_ROOT)/rtl/common/rsv_pkg.sv \
+           $(PROJECT_ROOT)/rtl/common/rsv_clock_gate.sv \
+           $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export VERILOG_FILES = $(TOP_RTL)
+TOP_SDC ?= $(PROJECT_ROOT)/constraints/rsv_top.sdc
+export SDC_FILE = $(TOP_SDC)
+export RSV_SDC = $(SDC_FILE)
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# timing corners after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 217.8 320
+export CORE_AREA = 1.08 1.08 216.72 318.92
+export TOP_STRIP_WIDTH = 30
+export TOP_SLICE_CHANNEL = 11.9
+export TOP_EAST_LANE = 4.8
+export TOP_NORTH_LANE = 4.8
+export TOP_CHANNEL_LIMIT = 12
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/partitions.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/scan_swap.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# placement
+export PLACE_DENSITY = 0.50
+# The placer's congestion estimate spreads each net over its bounding box, and
+# nets between the strip and u_sch span the slice column, where the top has M7
+# alone. It then inflates cells for congestion that routing never sees, so the
+# top is placed for timing only and judged by global-route overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export RSV_SPARE_PERCENT = 2

@@ -1,0 +1,8 @@
+# Routing layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# M2 also serves the cells' pin access, so it gets the largest derating
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.25

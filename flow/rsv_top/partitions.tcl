@@ -1,0 +1,87 @@
+# Partition placement
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / $dbu}]
+set core_bottom [expr {[$core yMin] / $dbu}]
+set die_right [expr {[$die xMax] / $dbu}]
+set die_top [expr {[$die yMax] / $dbu}]
+
+# Origins go on a 0.576 um grid in x and 0.192 um in y. Both are common
+# multiples of the M3 to M7 track pitches, so every partition pin and strap
+# lands on a top track.
+set x_grid 0.576
+set y_grid 0.192
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+set slices {}
+set scheduler {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    rsv_slc { lappend slices [list [$inst getName] $inst] }
+    rsv_sch { set scheduler $inst }
+  }
+}
+set slices [lsort -dictionary -index 0 $slices]
+if { [llength $slices] != 4 || $scheduler == "" } {
+  utl::error FLW 901 "expected four rsv_slc and one rsv_sch instance, found [llength $slices] and [llength $scheduler]"
+}
+
+set slice_master [[lindex $slices 0 1] getMaster]
+set slice_width [expr {[$slice_master getWidth] / $dbu}]
+set slice_height [expr {[$slice_master getHeight] / $dbu}]
+set sch_width [expr {[[$scheduler getMaster] getWidth] / $dbu}]
+set sch_height [expr {[[$scheduler getMaster] getHeight] / $dbu}]
+
+# Slice column, u_slc0 at the north. The lane above u_slc0 holds the cells
+# that drive its clock, reset and scan pins on its north edge.
+set slice_x [snap_up [expr {$core_left + $::env(TOP_STRIP_WIDTH)}] $x_grid]
+set slice_pitch [snap_up [expr {$slice_height + $::env(TOP_SLICE_CHANNEL)}] $y_grid]
+set slice_channel [expr {$slice_pitch - $slice_height}]
+set column_height [expr {3 * $slice_pitch + $slice_height}]
+set column_top [snap_down [expr {$die_top - $::env(TOP_NORTH_LANE)}] $y_grid]
+set column_bottom [expr {$column_top - $column_height}]
+if { $column_bottom < $core_bottom } {
+  utl::error FLW 902 "slice column of [format %.3f $column_height] um does not fit under the north lane"
+}
+
+set index 0
+foreach entry $slices {
+  set y [expr {$column_bottom + (3 - $index) * $slice_pitch}]
+  place_macro -macro_name [lindex $entry 0] -location [list $slice_x $y] -orientation R0 -exact
+  incr index
+}
+
+# SCH against the east edge, centred on the column
+set sch_x [snap_down [expr {$die_right - $::env(TOP_EAST_LANE) - $sch_width}] $x_grid]
+set sch_y [snap_down [expr {$column_bottom + ($column_height - $sch_height) / 2}] $y_grid]
+place_macro -macro_name [$scheduler getName] -location [list $sch_x $sch_y] -orientation R0 -exact
+
+# Channel limits
+set mux_channel [expr {$sch_x - $slice_x - $slice_width}]
+set row_halo [expr {2 * $::env(MACRO_ROWS_HALO_X)}]
+foreach {label width} [list "slice channel" $slice_channel "write-mux channel" $mux_channel] {
+  if { $width > $::env(TOP_CHANNEL_LIMIT) || $width <= $row_halo } {
+    utl::error FLW 903 "$label of [format %.3f $width] um is outside ($row_halo, $::env(TOP_CHANNEL_LIMIT)\]"
+  }
+}
+
+foreach inst [concat [lmap entry $slices {lindex $entry 1}] $scheduler] {
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "partition %-8s %-8s x %8.3f to %8.3f  y %8.3f to %8.3f" [$inst getName] \
+    [[$inst getMaster] getName] [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}] \
+    [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+puts [format "west strip %.3f um, slice channels %.3f um, write-mux channel %.3f um, east lane %.3f um, north lane %.3f um" \
+  [expr {$slice_x - $core_left}] $slice_channel $mux_channel [expr {$die_right - $sch_x - $sch_width}] \
+  [expr {$die_top - $column_top}]]
