@@ -20,8 +20,8 @@ timing repair, plus the macros. Utilization is the standard-cell area without
 fill, decap and tap cells, plus macro area, over the core, and the
 specification's targets (52% for the slice, 56% for SCH) apply to the final
 routed database. The figures below come from synthesis of the RTL as of the
-slice commit "Add the slice RTL" and the SCH commit "Add the scheduler
-partition RTL", at the slow corner with LVT and SLVT cells.
+commit "Give each slice nine scan chains, 52 in all", at the slow corner with
+LVT and SLVT cells.
 
 .. list-table::
    :header-rows: 1
@@ -31,20 +31,20 @@ partition RTL", at the slow corner with LVT and SLVT cells.
      - ``rsv_slc``
      - ``rsv_sch``
    * - cells after synthesis
-     - 32,759
-     - 23,444
+     - 32,104
+     - 23,420
    * - flops
-     - 8,449
-     - 4,232
+     - 8,424
+     - 4,234
    * - cell area after synthesis (um2)
-     - 4,899
-     - 3,058
+     - 4,825
+     - 3,061
    * - scan flop growth, 0.0729 um2 a flop (um2)
-     - 616
+     - 614
      - 309
    * - scan netlist plus 10% (um2)
-     - 6,067
-     - 3,703
+     - 5,983
+     - 3,707
    * - macros, two of 8.36 by 33.6 um (um2)
      - 562
      - 0
@@ -52,19 +52,27 @@ partition RTL", at the slow corner with LVT and SLVT cells.
      - 52%
      - 56%
    * - core needed (um2)
-     - 12,748
-     - 6,613
+     - 12,586
+     - 6,619
    * - core (um)
      - 152.388 by 83.70
      - 38.448 by 171.99
+   * - core (um2)
+     - 12,755
+     - 6,613
    * - die, with a margin of 1.08 um (um)
      - 154.548 by 85.86
      - 40.608 by 174.15
 
+The slice core was sized at an earlier synthesis with 25 more flops, and it is
+kept while the RTL settles, since the final utilization it gives (51.3%) is
+within a point of the target.
+
 Widths are whole sites (0.054 um) and heights whole rows (0.27 um). The slice
-keeps the plan's shape, about 1.8 times as wide as tall, which suits a column
+keeps the shape of the first estimate (127 by 67 um), about 1.8 times as wide
+as tall, which suits a column
 of four slices beside a strip and SCH in a die about 1.5 times as tall as
-wide. SCH keeps the plan's height of 172 um, so it still spans the two middle
+wide. SCH keeps the first estimate's height of 172 um, so it still spans the two middle
 slices at mid-height, and takes the extra area in width. The 1.08 um margin
 (four rows) between die and core gives every pin room to turn into the core.
 
@@ -123,8 +131,9 @@ Slice pins
 
 The west edge takes 1,096 pins, each L2 port's 256 data bits, 16 tag bits,
 valid and lane credit together and in bit order, port 0 at the south. They
-use every other track on M4 (0.096 um apart) and on M6 (0.128 um apart), as
-the plan's trunk allows, except the M6 tracks under the M6 supply straps. On
+use every other track on M4 (0.096 um apart) and on M6 (0.128 um apart), so
+that the top's return trunk can turn into every pin, except the M6 tracks
+under the M6 supply straps. On
 an edge of 85.9 um that gives 1,429 slots, so the pins are spread evenly
 over them. The other edges use the same rule with far fewer pins. Pins are
 placed by ``flow/rsv_slc/pins.tcl``, which finds the ports by name and the
@@ -227,15 +236,15 @@ port in shift mode. The partitions' budgets are the project's own. They are
 the share of the period that lies outside the partition, and they follow from
 what each side needs:
 
-- an output leaves a flop through at most one buffer, which took up to 140 ps
+- An output leaves a flop through at most one buffer, which took up to 140 ps
   at SS in the placed slice, so a partition keeps 25% of the period (236 ps)
-  for it and budgets 75% outside;
-- an input passes at most a few gates before its first flop, so a partition
+  for it and budgets 75% outside.
+- An input passes at most a few gates before its first flop, so a partition
   keeps 35% (330 ps) and budgets 65% outside.
 
-Between two partitions the top then has 943 - 236 - 330 - 28 = 349 ps of wire,
-which covers the longest such route, from SCH at mid-height to the far end of
-the slice column (about 200 um). From a top flop to a partition input it has
+Between two partitions the top then has 943 - 236 - 330 - 28 = 349 ps of wire
+for the longest such route, which runs about 200 um from SCH at mid-height to
+the far end of the slice column. From a top flop to a partition input it has
 613 ps, less the flop's clock-to-output, for up to 300 um of return trunk.
 
 .. list-table::
@@ -281,13 +290,13 @@ Scan and spares
 Synthesis maps every flop to ``DFFHQNx*``, and after the floorplan each is
 replaced by the ``SDFHx*`` of the same drive and Vt, under the same instance
 name. ``SE`` goes to ``scan_en``. After global placement the flops are
-stitched by location into eight chains per partition. The core is cut into
-eight vertical strips of equal flop count, and each chain runs down the west
+stitched by location into nine chains in the slice and eight in SCH, which
+keeps every chain under about 1,000 flops (936 in the slice, 530 in SCH). The
+core is cut into one vertical strip a chain, each with the same flop count, and each chain runs down the west
 half of its strip and back up the east half, so it starts and ends near the
 north edge, where ``scan_in`` and ``scan_out`` are. ``SDFH`` has only ``QN``,
-so every stage inverts. With 8,449 flops the slice's chains hold 1,056 flops
-each, which is over the plan's limit of about 1,000. Nine chains per slice
-would hold 939.
+so every stage inverts. The scan ports get port buffers of their own at this
+step, since they drive nothing when the flow's port buffering runs.
 
 About 2% of the instances are added as spare cells after global placement,
 in groups on a grid that has the core's aspect ratio. A group holds a scan

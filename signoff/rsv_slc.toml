@@ -1,0 +1,55 @@
+# Slice partition (rsv_slc)
+include = "signoff/rsv_slc.limits.toml"
+design = "designs/rsv_slc.json"
+
+[files]
+synth = "build/flow/rsv_slc/results/asap7/rsv_slc/base/1_2_yosys.v"
+odb = "build/flow/rsv_slc/results/asap7/rsv_slc/base/6_final.odb"
+gds = "build/flow/rsv_slc/results/asap7/rsv_slc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rsv_slc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rsv_slc.sdc"]
+
+# reorder-bank SRAM; the kit ships a typical view only
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched by location after global placement"
+
+# Port budgets: the share of the period spent outside the slice, derived in
+# the specification's section on floorplan and clocking
+[[timing.port]]
+name = ["ret_*", "rgn_*", "pick_*", "cfg_*", "rst_n"]
+input_pct = [0.0, 65.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["lane_free*", "cand_*", "sec_*"]
+output_pct = [0.0, 75.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
