@@ -1,0 +1,94 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at SS (0.63 V,
+100 C) with 5% OCV and 28 ps of uncertainty, and hold at FF, in the
+functional mode. Runs before the clock tree use ideal clocks, so their hold
+figures are not meaningful and are left out. Area is the placed
+utilization as the floorplan check computes it (cells without fill, decap
+and tap, plus macros, over the core). A dash means the stage did not produce
+the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 9 10 9 9 7 16
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``synth-trial``
+     - all
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 28,093 / 18,162 / 12,965 cells
+   * - ``place-slc-1``
+     - ``rsv_slc``
+     - placement
+     - 0
+     - 0
+     - -
+     - 0
+     - -
+     - 47.8% (8 chains of 1,056)
+   * - ``place-slc-2``
+     - ``rsv_slc``
+     - placement
+     - 0
+     - 0
+     - -
+     - 0
+     - -
+     - 47.8%, 32,893 cells
+   * - ``place-sch-1``
+     - ``rsv_sch``
+     - placement
+     - -36.3
+     - -5,382
+     - -
+     - 0
+     - -
+     - 52.0%, 23,873 cells
+   * - ``cts-slc-1``
+     - ``rsv_slc``
+     - clock tree (failed)
+     - -
+     - -
+     - -19.2
+     - -
+     - -
+     - 7,246 hold buffers, stopped
+   * - ``place-top-outline``
+     - ``rsv_top``
+     - placement on outline views
+     - -35
+     - -3,328
+     - -
+     - 47 (strip 0)
+     - -
+     - estimate only
+
+Records
+-------
+
+- ``trial_synthesis.rst``: first cell counts and the choice of ``IQ_DEPTH``.
+- ``throughput_4x.rst``: the read-ahead slot turnover and the 4-sample figure.
+- ``short_reset.rst``: port outputs reopening after a reset of two cycles.
+- ``partition_placement.rst``: first placements of the slice and SCH, and the
+  slice's scan chains.
+- ``slice_clock_tree_hold.rst``: the slice's clock tree stopped on hold
+  buffers.
+- ``top_outline_placement.rst``: top placements on outline views of the
+  partitions.
+
+Layout pictures of the placed partitions are ``rsv_slc_placed.png`` and
+``rsv_sch_placed.png``.

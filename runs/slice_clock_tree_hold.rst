@@ -1,0 +1,25 @@
+Slice clock tree stopped on hold buffers
+========================================
+
+The first clock-tree run of the slice stopped in hold repair::
+
+    [INFO RSZ-0046] Found 10093 endpoints with hold violations.
+            0 |  ...  | -50.636 | -105176.844 | g_lane[0].u_lane.g_entry[2].entry_q[12]$_DFF_P_/D
+        final |  ...  | -19.204 |   -1589.830 | rgn_count_q[4]$_DFF_P_/D
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Almost every failing endpoint was a lane entry fed from ``ret_data``. The
+partition's SDC gave every functional input an earliest arrival of 0 ps at
+the mean clock arrival, while the lane entries sit behind clock gates and
+are clocked about 30 ps after the mean. With the 10 ps hold margin each of
+the 4,320 lane flops needed a delay on its input, and 7,246 buffers did not
+finish the job.
+
+An input of the slice is always driven by a flop of the top or of SCH, which
+is clocked near the same mean arrival and sits at least one channel or the
+strip away. The slice's functional inputs now have an earliest arrival of 80
+ps, and hold on the wires between the levels is closed at the top against
+the slice's timing view, where the real wire delay is known. Scan inputs keep
+0 ps.
+
+The run after the change is recorded in the runs table when it ends.
