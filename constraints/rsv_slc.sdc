@@ -50,13 +50,17 @@ set outside [at_mean_arrival clk]
 # Every functional input comes from a top or SCH flop clocked near the mean
 # arrival, at least 80 ps away through the strip or a channel. Hold on these
 # inputs is closed against that, and the top closes the rest on its own wires
-# from the slice's timing view. With 0 ps the lane entries, which sit behind
-# clock gates and are clocked after the mean, needed over 7,000 hold buffers.
+# from the slice's timing view.
 set earliest_input 80
 
 # return beats from the landing flops in the west strip
 set return_inputs [get_ports {ret_valid[*] ret_data[*] ret_tag[*]}]
-set_input_delay {*}$outside -max [expr {0.65 * $period}] $return_inputs
+set_input_delay {*}$outside -max [expr {0.65 * $period}] [get_ports {ret_data[*]}]
+
+# The valids and tags decode into the lane entries' clock-gate enables, whose
+# check is against the gate's early clock, so they get more of the cycle
+# inside. The top drives them from the same landing flops as the data.
+set_input_delay {*}$outside -max [expr {0.50 * $period}] [get_ports {ret_valid[*] ret_tag[*]}]
 set_input_delay {*}$outside -min $earliest_input $return_inputs
 set_output_delay {*}$outside -max [expr {0.75 * $period}] [get_ports {lane_free[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {lane_free[*]}]

@@ -67,6 +67,15 @@ the figure.
      - -
      - -
      - 7,246 hold buffers, stopped
+   * - ``cts-slc-2``
+     - ``rsv_slc``
+     - clock tree (failed)
+     - -42.1
+     - -273
+     - 0.0
+     - -
+     - -
+     - 7,246 hold buffers, stopped
    * - ``place-top-outline``
      - ``rsv_top``
      - placement on outline views

@@ -22,4 +22,20 @@ ps, and hold on the wires between the levels is closed at the top against
 the slice's timing view, where the real wire delay is known. Scan inputs keep
 0 ps.
 
-The run after the change is recorded in the runs table when it ends.
+The second run (``cts-slc-2``) started from 5,765 failing endpoints at -40
+ps instead of 10,093 at -51 ps. What was left were scan paths between flops
+on gated and free clock branches, and the bank macros' write-data pins, which
+need about 50 ps of hold::
+
+    [INFO RSZ-0046] Found 5765 endpoints with hold violations.
+            0 |  ...  | -40.107 | -19779.504 | g_lane[3].u_lane.g_entry[2].entry_q[265]$_DFF_P_/SI
+        final |  ...  |   0.024 |      0.000 | u_readahead.cand_slot[1]$_SDFFE_PN0P_/SI
+    [ERROR RSZ-0060] Max buffer count reached.
+
+Hold was met in the last pass, but the repair stops with an error once it
+has added 20% of the instance count as buffers. The cap is now 35% for the
+hold repair after the tree. The same run also left 42 ps of setup on the
+clock-gate enables of the lane entries (``u_gate.u_icg/ENA``), whose check is
+against the gate's early clock. The return valids and tags, which decode
+into those enables, now have half the cycle outside the slice instead of 65%,
+while the return data keeps 65%.

@@ -7,7 +7,10 @@ read_sdc $::env(RSV_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper -setup
-repair_timing_helper -hold
+# The slice's scan chains run between gated and free clock branches and its
+# bank inputs need about 50 ps of hold, which takes more buffers than the
+# default cap of 20% of the instances.
+repair_timing_helper -hold -max_buffer_percent 35
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
