@@ -96,8 +96,9 @@ L2 model
 Each port accepts requests against its own ``req_ready`` and returns beats in
 request order with the tag unchanged, only against return credits and one
 beat per credit. The latency, jitter, stall windows and return rate are set
-per port by each run. The workload uses 96 cycles of latency with the ports
-always ready.
+per port by each run, and a run can add latency to single source sectors.
+Such a late beat also holds back every later beat of its port. The workload
+uses 96 cycles of latency with the ports always ready.
 
 Fabric model
 ~~~~~~~~~~~~
@@ -277,8 +278,11 @@ seconds of Verilator time together, of which the workload takes about 1.
      - A 1024 by 2 pixel RGBA8 job (32 regions) with port 0 stalled for
        2,000 cycles. A job from x = 24 to 95, y = 0 to 1, with the port of
        region 0's first beat at 400 cycles. The same shape at 8 samples in
-       RGBA16F.
-     - Design review, rows 10 and 11
+       RGBA16F. Last, an 8-sample RGBA8 job of 64 by 8 pixels (two regions)
+       run twice, the second time with the beat of pixel (47, 22) 200
+       cycles late, so that a reused bank sector gets its last half-word
+       long after the other seven.
+     - Design review, rows 10 and 11; reuse of reorder-bank sectors
 
 Results
 -------
@@ -287,7 +291,10 @@ Results of ``signoff run`` with ``--only design,bench`` on the three
 configurations, and of the bench built directly with Verilator 5.046 on the
 same sources, after the command-port checks were brought up to the current
 interface specification (Command packets, Responses). The design check
-passed at every level, and every run passed at every level:
+passed at every level, and every run passed at every level. After the bank
+reuse jobs were added to ``regions``, every run passed again at every level,
+as the mutant checks require of the unmutated design, and in the direct
+Verilator build:
 
 .. list-table::
    :header-rows: 1
@@ -322,38 +329,94 @@ passed at every level, and every run passed at every level:
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Both were run with ``signoff run signoff/rsv_top.toml``, using ``--only
-mutants`` and ``--only coverage``, on the same sources.
+Each level's configuration draws its mutants from its own modules and runs
+the whole bench against each one. The slice and SCH draws mutate the one
+instance that the configuration names (``dut.u_slc0`` or ``dut.u_sch``).
+Every figure below comes from ``signoff run signoff/<level>.toml`` with
+``--only mutants -j 4`` or ``--only coverage -j 4``. The bar is 26 of 30
+mutants drawn over all modules and 14 of 20 in control logic.
+
+CI runs the mutant check of every level on each landing. The three run side
+by side with four threads each while the slice flow runs, and the top's
+coverage follows the slice's mutants. CI prints the wall time of each, which
+will be longer than the times below, since those were taken one check at a
+time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 30 36
+   :widths: 30 18 16 22 14
 
    * - Run
-     - Result
-     - Survivors or misses
-   * - Mutants, with the command-port checks updated
-     - 27 of 30 drawn over all modules, 19 of 20 in control logic (5 minutes
-       on 6 cores)
+     - All modules
+     - Control logic
+     - Survivors
+     - Wall time
+   * - ``rsv_top``, command-port checks updated
+     - 27 of 30
+     - 19 of 20
      - 17, 24, 29, 92
-   * - Mutants, with the tests below
-     - 29 of 30, 19 of 20 (13 minutes on 2 cores)
+     - 5 min
+   * - ``rsv_top``, with the ``matrix`` and ``fp16`` additions below
+     - 29 of 30
+     - 19 of 20
      - 29, 92
-   * - Coverage, before the back-to-back ``READ`` packets in ``queue``
-     - lines 99.8% (1,126 of 1,128), branches 99.7% (369 of 370)
-     - a job answer and a packet answer queued in the same cycle
-   * - Coverage, with the tests below
-     - lines 100% (1,128), branches 100% (370), in 2 minutes on 2 cores
-     - none
+     - 13 min (2 cores)
+   * - ``rsv_slc``, before the bank reuse jobs
+     - 25 of 30 (fail)
+     - 18 of 20
+     - 0, 6, 17, 20, 25, 101, 107
+     - 233 s
+   * - ``rsv_slc``, with the bank reuse jobs in ``regions``
+     - 26 of 30
+     - 18 of 20
+     - 0, 6, 17, 25, 101, 107
+     - 248 s
+   * - ``rsv_sch``, same sources
+     - 26 of 30
+     - 18 of 20
+     - 0, 8, 27, 31, 94, 103
+     - 265 s
+   * - ``rsv_top``, same sources
+     - 29 of 30
+     - 19 of 20
+     - 29, 92
+     - 477 s
 
-The new tests answer two survivors and the one coverage miss. Mutant 17
-cleared bit 39 of the destination address in one slice's address path. No
-job had that bit set, so ``matrix`` now sets it in the source and
-destination bases. Mutant 24 rounded every tie of the final FP16 rounding
-up. Ties only occur for subnormal averages, since dividing a normal sum by 4
-or 8 is exact, so the ``fp16`` run now draws a pattern whose average is 2.5
-units of 2^-24, which must round to 2. The coverage miss was a job's answer
-and a ``READ`` answer entering an empty response queue together, which the
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 24 22
+
+   * - Coverage, same sources
+     - Lines
+     - Branches
+     - Wall time
+   * - ``rsv_slc``
+     - 100% (405)
+     - 100% (109)
+     - 109 s
+   * - ``rsv_sch``
+     - 100% (538)
+     - 100% (173)
+     - 112 s
+   * - ``rsv_top``
+     - 100% (1,128)
+     - 100% (370)
+     - 116 s
+
+Mutant numbers belong to their own level's draw, so slice mutant 17 and top
+mutant 17 are different changes.
+
+Top-level survivors
+^^^^^^^^^^^^^^^^^^^
+
+Two tests were added for top-level survivors. Mutant 17 cleared bit 39 of
+the destination address in one slice's address path. No job had that bit
+set, so ``matrix`` now sets it in the source and destination bases. Mutant
+24 rounded every tie of the final FP16 rounding up. Ties only occur for
+subnormal averages, since dividing a normal sum by 4 or 8 is exact, so the
+``fp16`` run now draws a pattern whose average is 2.5 units of 2^-24, which
+must round to 2. The one coverage miss of that time was a job's answer and a
+``READ`` answer entering an empty response queue together, which the
 back-to-back ``READ`` packets at the end of ``queue`` now reach.
 
 Two survivors cannot be seen at the pins. Mutant 29 changes the priority
@@ -362,9 +425,68 @@ leaves the order of writes free, and the channel spacing and credit checks
 still hold. Mutant 92 drops the reset of the drain's fill strobe in one
 slice. It shows only after a reset of one cycle, when the strobe writes a
 stale word into a read-ahead slot that is always filled again before it is
-picked. The eight one-cycle resets in ``reset`` were added for it. A build of
-the mutated design with the current bench still passes ``reset`` with
-mutant 92 on, as expected.
+picked. The eight one-cycle resets in ``reset`` were added for it, and the
+mutant still passes them, as expected.
+
+Slice survivors
+^^^^^^^^^^^^^^^
+
+Slice mutant 20 kept one half-word flag (word 91, half 1) of the odd bank
+from being cleared when the drain takes its sector. The next region that
+uses the sector then finds that half already marked as written. The flag
+only matters when that half-word is the last of its sector to arrive, and
+with the L2 ports answering at an even pace it never was. At 8 samples and
+4 bytes each beat carries one pixel, which is one half-word, so the second
+job of the bank reuse pair in ``regions`` delays the beat of pixel (47, 22)
+by 200 cycles. That pixel lands in word 91, half 1 of slice 0, region 1.
+With the mutant the sector is drained with the first job's pixel in bytes 28
+to 31 and the bench reports the data mismatch::
+
+    BENCH FAIL cycle 4027: sector 003a000b5 bytes 28 to 31 are 74a36d52, expected 88537e5d
+
+The remaining slice survivors cannot change any pin of the engine:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Why no pin can see it
+   * - 0
+     - leading-zero count of the second FP16 add ignores sum bit 1
+     - The count differs only when bit 1 is the sum's leading bit. The second
+       add's operands come from first-level adds, so each is zero or has a
+       significand of at least 1024. In units of the sum's bit 0, exponents
+       that are equal or one apart give a multiple of 8 or of 4, and a larger
+       gap gives more than 2^12, so the leading bit is never bit 1.
+   * - 17
+     - bit 7 of the second FP16 add's exponent stuck at 0
+     - The exponent is biased by 79. A nonzero sum of four binary16 values
+       is at least 2^-24 (55) and below 2^18 (97), and zeros, infinities and NaNs
+       carry 0, so bit 7 is never set.
+   * - 6
+     - bit 3 of the region announced with an odd-bank candidate stuck at 1
+     - SCH reads bits 2 to 0 of ``cand_seq`` only, because at most eight
+       regions are in flight.
+   * - 25
+     - half 0 flag of word 25 in the odd bank always set
+     - Both halves of a word are written together except at 8 samples and
+       4 bytes. There, half 0 is the even pixel of a pair whose two source
+       sectors share a 64-byte granule. They are read through one L2 port,
+       even pixel first, and reach the resolve through one input lane in
+       that order, so half 1 is always written after half 0 and the sector
+       cannot be ready early.
+   * - 101
+     - the even bank's ready signal ignored in the drain's bank choice
+     - The drain takes from the odd bank first whenever it has a ready
+       sector, instead of from the older region. Only the order of writes
+       changes, and the interface specification leaves it free. The region
+       window still advances, because every region drains in the end.
+   * - 107
+     - candidate slot, region and sector registers loaded every cycle
+     - SCH samples them only with ``cand_valid``, which follows the same
+       reservation that loads them in the unchanged design.
 
 Not covered
 -----------

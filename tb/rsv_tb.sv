@@ -203,6 +203,7 @@ module rsv_tb;
   int port_jitter [4];
   longint port_stall_until [4];
   int port_return_percent [4];
+  int late_sector [sector_t];
   int req_ready_percent [4];
 
   // fabric state and behaviour
@@ -576,6 +577,9 @@ module rsv_tb;
       l2_entry_t entry;
       longint due;
       due = now + port_latency[port] + (port_jitter[port] > 0 ? $urandom_range(port_jitter[port]) : 0);
+      if (late_sector.exists(address)) begin
+        due += late_sector[address];
+      end
       if (due < l2_last_due[port]) begin
         due = l2_last_due[port];
       end
@@ -1561,6 +1565,23 @@ module rsv_tb;
     for (int n = 0; n < 4; n++) begin
       port_latency[n] = n == slow ? 400 : 96;
     end
+    run_job(job, tracked);
+    wait_idle(20000);
+
+    // The same bank sectors twice, the second time with the last pixel of
+    // one sector late. At 8 samples and 4 bytes a beat fills one half-word,
+    // so a half-word flag left set by the first job would drain the sector
+    // early. Only one beat is delayed, because a late beat holds back every
+    // later beat of its port.
+    for (int n = 0; n < 4; n++) begin
+      port_latency[n] = 96;
+    end
+    job = make_job(FORMAT_RGBA8, 1, SWIZZLE_LINEAR, 2, 32, 0, 64, 16, 24, 32'h001B_0000, 32'h0073_0000);
+    run_job(job, tracked);
+    wait_idle(20000);
+    job = make_job(FORMAT_RGBA8, 1, SWIZZLE_LINEAR, 2, 32, 0, 64, 16, 24, 32'h001C_0000, 32'h0074_0000);
+    address = job.source_address(47, 22, 0);
+    late_sector[address[39:5]] = 200;
     run_job(job, tracked);
     wait_idle(20000);
   endtask
