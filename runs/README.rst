@@ -76,6 +76,15 @@ the figure.
      - -
      - -
      - 7,246 hold buffers, stopped
+   * - ``cts-slc-3``
+     - ``rsv_slc``
+     - clock tree
+     - +2.8
+     - 0
+     - +8.8
+     - -
+     - -
+     - 9,381 hold buffers, 44,142 cells
    * - ``place-top-outline``
      - ``rsv_top``
      - placement on outline views

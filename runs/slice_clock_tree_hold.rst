@@ -39,3 +39,19 @@ clock-gate enables of the lane entries (``u_gate.u_icg/ENA``), whose check is
 against the gate's early clock. The return valids and tags, which decode
 into those enables, now have half the cycle outside the slice instead of 65%,
 while the return data keeps 65%.
+
+With both changes the third run (``cts-slc-3``) finished the tree and its
+repair with 2.8 ps of setup slack and 8.8 ps of hold slack at the flow's
+estimate, and no setup violation left on the clock-gate enables::
+
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 5758 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 9381 hold buffers.
+    worst slack max 2.78
+    worst slack min 8.76
+
+The 9,381 hold buffers bring the slice to 44,142 cells, and they are the
+weakest point of this run. Most of them sit on scan paths, where the chains
+stitched by location step between flops on gated and free clock branches.
+Stitching each chain along one clock branch at a time, so that a chain
+crosses between branches only a few times, is the next change to try.
