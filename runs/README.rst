@@ -85,6 +85,15 @@ the figure.
      - -
      - -
      - 9,381 hold buffers, 44,142 cells
+   * - ``route-slc-1``
+     - ``rsv_slc``
+     - detailed route (failed)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - DRT-0255 at the mirrored bank's pins
    * - ``place-top-outline``
      - ``rsv_top``
      - placement on outline views
@@ -105,6 +114,8 @@ Records
   slice's scan chains.
 - ``slice_clock_tree_hold.rst``: the slice's clock tree stopped on hold
   buffers.
+- ``slice_route_pin_access.rst``: the slice's detailed routing stopped at the
+  mirrored bank's pins.
 - ``top_outline_placement.rst``: top placements on outline views of the
   partitions.
 
