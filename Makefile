@@ -18,10 +18,12 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 rtl_dirs = common $(if $(filter rsv_top,$(1)),slc sch top,$(patsubst rsv_%,%,$(1)))
-rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/config.mk constraints/$(1).sdc
-flow_inputs = flow/common/*.tcl flow/$(1)/* constraints/$(1).sdc
+rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/config.mk constraints/$(1).sdc \
+  $(if $(filter rsv_top,$(1)),$(TOP_VIEWS))
+# views.tcl runs after a partition's flow and only for its views
+flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place signoff early check-floorplan FORCE
+.PHONY: all synth place top views signoff early check-floorplan strip-report FORCE
 .SECONDARY:
 all: place
 
@@ -55,6 +57,46 @@ finish-%: build/flow/%/flow.md5
 
 synth: $(addprefix synth-,$(PARTITIONS))
 place: $(addprefix place-,$(PARTITIONS))
+top: place-rsv_top
+
+# Partition views for the top: the LEF abstract and a Liberty view a corner
+# (slow and fast for the flow, typical as well for sign-off), each corner in
+# an openroad session of its own. They are written from the partition's
+# newest database (3_place, 4_cts, 5_route or 6_final), or from the one that
+# VIEW_SOURCE names, and the partition's flow is run only when there is none.
+VIEW_DIR := build/flow/views
+VIEW_STAGES := 3_place 4_cts 5_route 6_final
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(VIEW_DIR)/$(level),.lef _slow.lib _fast.lib _typical.lib))
+stage_target = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_route,route,$(subst 6_final,finish,$(1)))))
+newest_database = $(firstword $(shell ls -t $(foreach stage,$(VIEW_STAGES),$(call results,$(1))/$(stage).odb) 2>/dev/null))
+view_database = $(if $(VIEW_SOURCE),$(call results,$(1))/$(VIEW_SOURCE).odb,$(call newest_database,$(1)))
+view_prerequisite = $(or $(wildcard $(call view_database,$(1))),$(call stage_target,$(or $(VIEW_SOURCE),3_place))-$(1))
+write_view = RSV_VIEW_DATABASE=$(CURDIR)/$(or $(call view_database,$(1)),$(call results,$(1))/3_place.odb) \
+  RSV_VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(call orfs,$(1)) run CORNERS=$(2) \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)
+
+# The stamp depends on its inputs rather than on FORCE. With FORCE, Make 4.4
+# remade every view after the first that shared the stamp.
+$(VIEW_DIR)/%.md5: flow/common/views.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	@cat $^ | md5sum > $@.new
+	@if ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi
+
+.SECONDEXPANSION:
+$(VIEW_DIR)/%_slow.lib: $(VIEW_DIR)/%.md5 $$(call view_prerequisite,$$*)
+	$(call write_view,$*,slow)
+$(VIEW_DIR)/%_fast.lib: $(VIEW_DIR)/%.md5 $$(call view_prerequisite,$$*)
+	$(call write_view,$*,fast)
+$(VIEW_DIR)/%_typical.lib: $(VIEW_DIR)/%.md5 $$(call view_prerequisite,$$*)
+	$(call write_view,$*,typical)
+
+# The slow session writes the abstract as well.
+$(VIEW_DIR)/%.lef: $(VIEW_DIR)/%_slow.lib
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+views-%: $(VIEW_DIR)/%.lef $(VIEW_DIR)/%_slow.lib $(VIEW_DIR)/%_fast.lib $(VIEW_DIR)/%_typical.lib ;
+views: $(addprefix views-,$(PARTITIONS))
+build/flow/rsv_top/rtl.md5: $(TOP_VIEWS)
 
 # The checks below read the placed database, or with PLACED=3_3_place_gp the
 # one after global placement, which is as far as CI builds.
@@ -62,11 +104,18 @@ PLACED ?= 3_place
 placed_target = $(if $(filter 3_place,$(PLACED)),place,global-place)
 
 # project checks of the placed partitions
-.SECONDEXPANSION:
 check-floorplan-%: $$(placed_target)-%
 	LEVEL=$* DATABASE=$(call results,$*)/$(PLACED).odb CONFIG=flow/$*/config.mk \
 	  openroad -no_init -no_splash -exit -log $(call flow_dir,$*)/check_floorplan.log scripts/check_floorplan.tcl
-check-floorplan: $(addprefix check-floorplan-,$(PARTITIONS))
+check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+
+# the same for the placed top, and its west strip and slice pin report
+check-floorplan-rsv_top: $(placed_target)-rsv_top
+	DATABASE=$(call results,rsv_top)/$(PLACED).odb CONFIG=flow/rsv_top/config.mk \
+	  openroad -no_init -no_splash -exit -log $(call flow_dir,rsv_top)/check_floorplan.log scripts/top_check_floorplan.tcl
+strip-report: place-rsv_top
+	TOP_ODB=$(call results,rsv_top)/3_place.odb TOP_REPORT_DIR=$(call flow_dir,rsv_top) \
+	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) -log $(call flow_dir,rsv_top)/strip_report.log scripts/top_strip_report.tcl
 
 # picture of a placed partition
 picture-%: place-%

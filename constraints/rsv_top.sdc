@@ -24,10 +24,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The bank macros have a typical view only, so their arcs carry 10%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-
 # modes
 if {$mode eq "func"} {
   # Functional mode: every clock gate follows its enable and every scan mux takes D.

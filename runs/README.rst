@@ -103,6 +103,15 @@ the figure.
      - 47 (strip 0)
      - -
      - estimate only
+   * - ``place-top-1``
+     - ``rsv_top``
+     - placement on placed partition views
+     - -47.9
+     - -4,742
+     - -
+     - 692 (strip), 1,437 (die)
+     - -
+     - 70%, 173,955 cells in all (estimate)
 
 Records
 -------
@@ -118,6 +127,7 @@ Records
   mirrored bank's pins.
 - ``top_outline_placement.rst``: top placements on outline views of the
   partitions.
+- ``top_placement.rst``: the top placed on the partitions' placed views.
 
-Layout pictures of the placed partitions are ``rsv_slc_placed.png`` and
-``rsv_sch_placed.png``.
+Layout pictures of the placed levels are ``rsv_top_placed.png``,
+``rsv_slc_placed.png`` and ``rsv_sch_placed.png``.

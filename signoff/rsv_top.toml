@@ -28,11 +28,92 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched by location after global placement"
 
-# Hardened partitions. Their views (LEF, a Liberty file a corner, GDS) are
-# added once the partitions' flows write them; until then an early run takes
-# them as black boxes with the ports of their RTL.
+# Hardened partitions, by their views from the partitions' flows
 [[macro]]
 name = "rsv_slc"
+lef = "build/flow/views/rsv_slc.lef"
+gds = "build/flow/rsv_slc/results/asap7/rsv_slc/base/6_final.gds"
+lib = { slow = "build/flow/views/rsv_slc_slow.lib", typical = "build/flow/views/rsv_slc_typical.lib", fast = "build/flow/views/rsv_slc_fast.lib" }
 
 [[macro]]
 name = "rsv_sch"
+lef = "build/flow/views/rsv_sch.lef"
+gds = "build/flow/rsv_sch/results/asap7/rsv_sch/base/6_final.gds"
+lib = { slow = "build/flow/views/rsv_sch_slow.lib", typical = "build/flow/views/rsv_sch_typical.lib", fast = "build/flow/views/rsv_sch_fast.lib" }
+
+# Supply enters at the M9 bumps of the die floorplan. Each bump is fed at its
+# centre and 8 um above and below on its strap, since one point under a 16 um
+# pad overstates the drop of the thin M9 strap.
+[power]
+sources.VDD = [
+  ["M9", 12.5, 4.5], ["M9", 12.5, 12.5], ["M9", 12.5, 20.5],
+  ["M9", 12.5, 54.5], ["M9", 12.5, 62.5], ["M9", 12.5, 70.5],
+  ["M9", 12.5, 104.5], ["M9", 12.5, 112.5], ["M9", 12.5, 120.5],
+  ["M9", 12.5, 154.5], ["M9", 12.5, 162.5], ["M9", 12.5, 170.5],
+  ["M9", 12.5, 204.5], ["M9", 12.5, 212.5], ["M9", 12.5, 220.5],
+  ["M9", 12.5, 254.5], ["M9", 12.5, 262.5], ["M9", 12.5, 270.5],
+  ["M9", 12.5, 304.5], ["M9", 12.5, 312.5], ["M9", 12.5, 320.5],
+  ["M9", 12.5, 354.5], ["M9", 12.5, 362.5], ["M9", 12.5, 370.5],
+  ["M9", 62.5, 4.5], ["M9", 62.5, 12.5], ["M9", 62.5, 20.5],
+  ["M9", 62.5, 54.5], ["M9", 62.5, 62.5], ["M9", 62.5, 70.5],
+  ["M9", 62.5, 104.5], ["M9", 62.5, 112.5], ["M9", 62.5, 120.5],
+  ["M9", 62.5, 154.5], ["M9", 62.5, 162.5], ["M9", 62.5, 170.5],
+  ["M9", 62.5, 204.5], ["M9", 62.5, 212.5], ["M9", 62.5, 220.5],
+  ["M9", 62.5, 254.5], ["M9", 62.5, 262.5], ["M9", 62.5, 270.5],
+  ["M9", 62.5, 304.5], ["M9", 62.5, 312.5], ["M9", 62.5, 320.5],
+  ["M9", 62.5, 354.5], ["M9", 62.5, 362.5], ["M9", 62.5, 370.5],
+  ["M9", 112.5, 4.5], ["M9", 112.5, 12.5], ["M9", 112.5, 20.5],
+  ["M9", 112.5, 54.5], ["M9", 112.5, 62.5], ["M9", 112.5, 70.5],
+  ["M9", 112.5, 104.5], ["M9", 112.5, 112.5], ["M9", 112.5, 120.5],
+  ["M9", 112.5, 154.5], ["M9", 112.5, 162.5], ["M9", 112.5, 170.5],
+  ["M9", 112.5, 204.5], ["M9", 112.5, 212.5], ["M9", 112.5, 220.5],
+  ["M9", 112.5, 254.5], ["M9", 112.5, 262.5], ["M9", 112.5, 270.5],
+  ["M9", 112.5, 304.5], ["M9", 112.5, 312.5], ["M9", 112.5, 320.5],
+  ["M9", 112.5, 354.5], ["M9", 112.5, 362.5], ["M9", 112.5, 370.5],
+  ["M9", 162.5, 4.5], ["M9", 162.5, 12.5], ["M9", 162.5, 20.5],
+  ["M9", 162.5, 54.5], ["M9", 162.5, 62.5], ["M9", 162.5, 70.5],
+  ["M9", 162.5, 104.5], ["M9", 162.5, 112.5], ["M9", 162.5, 120.5],
+  ["M9", 162.5, 154.5], ["M9", 162.5, 162.5], ["M9", 162.5, 170.5],
+  ["M9", 162.5, 204.5], ["M9", 162.5, 212.5], ["M9", 162.5, 220.5],
+  ["M9", 162.5, 254.5], ["M9", 162.5, 262.5], ["M9", 162.5, 270.5],
+  ["M9", 162.5, 304.5], ["M9", 162.5, 312.5], ["M9", 162.5, 320.5],
+  ["M9", 162.5, 354.5], ["M9", 162.5, 362.5], ["M9", 162.5, 370.5],
+  ["M9", 212.5, 4.5], ["M9", 212.5, 12.5], ["M9", 212.5, 20.5],
+  ["M9", 212.5, 54.5], ["M9", 212.5, 62.5], ["M9", 212.5, 70.5],
+  ["M9", 212.5, 104.5], ["M9", 212.5, 112.5], ["M9", 212.5, 120.5],
+  ["M9", 212.5, 154.5], ["M9", 212.5, 162.5], ["M9", 212.5, 170.5],
+  ["M9", 212.5, 204.5], ["M9", 212.5, 212.5], ["M9", 212.5, 220.5],
+  ["M9", 212.5, 254.5], ["M9", 212.5, 262.5], ["M9", 212.5, 270.5],
+  ["M9", 212.5, 304.5], ["M9", 212.5, 312.5], ["M9", 212.5, 320.5],
+  ["M9", 212.5, 354.5], ["M9", 212.5, 362.5], ["M9", 212.5, 370.5],
+]
+sources.VSS = [
+  ["M9", 37.5, 29.5], ["M9", 37.5, 37.5], ["M9", 37.5, 45.5],
+  ["M9", 37.5, 79.5], ["M9", 37.5, 87.5], ["M9", 37.5, 95.5],
+  ["M9", 37.5, 129.5], ["M9", 37.5, 137.5], ["M9", 37.5, 145.5],
+  ["M9", 37.5, 179.5], ["M9", 37.5, 187.5], ["M9", 37.5, 195.5],
+  ["M9", 37.5, 229.5], ["M9", 37.5, 237.5], ["M9", 37.5, 245.5],
+  ["M9", 37.5, 279.5], ["M9", 37.5, 287.5], ["M9", 37.5, 295.5],
+  ["M9", 37.5, 329.5], ["M9", 37.5, 337.5], ["M9", 37.5, 345.5],
+  ["M9", 87.5, 29.5], ["M9", 87.5, 37.5], ["M9", 87.5, 45.5],
+  ["M9", 87.5, 79.5], ["M9", 87.5, 87.5], ["M9", 87.5, 95.5],
+  ["M9", 87.5, 129.5], ["M9", 87.5, 137.5], ["M9", 87.5, 145.5],
+  ["M9", 87.5, 179.5], ["M9", 87.5, 187.5], ["M9", 87.5, 195.5],
+  ["M9", 87.5, 229.5], ["M9", 87.5, 237.5], ["M9", 87.5, 245.5],
+  ["M9", 87.5, 279.5], ["M9", 87.5, 287.5], ["M9", 87.5, 295.5],
+  ["M9", 87.5, 329.5], ["M9", 87.5, 337.5], ["M9", 87.5, 345.5],
+  ["M9", 137.5, 29.5], ["M9", 137.5, 37.5], ["M9", 137.5, 45.5],
+  ["M9", 137.5, 79.5], ["M9", 137.5, 87.5], ["M9", 137.5, 95.5],
+  ["M9", 137.5, 129.5], ["M9", 137.5, 137.5], ["M9", 137.5, 145.5],
+  ["M9", 137.5, 179.5], ["M9", 137.5, 187.5], ["M9", 137.5, 195.5],
+  ["M9", 137.5, 229.5], ["M9", 137.5, 237.5], ["M9", 137.5, 245.5],
+  ["M9", 137.5, 279.5], ["M9", 137.5, 287.5], ["M9", 137.5, 295.5],
+  ["M9", 137.5, 329.5], ["M9", 137.5, 337.5], ["M9", 137.5, 345.5],
+  ["M9", 187.5, 29.5], ["M9", 187.5, 37.5], ["M9", 187.5, 45.5],
+  ["M9", 187.5, 79.5], ["M9", 187.5, 87.5], ["M9", 187.5, 95.5],
+  ["M9", 187.5, 129.5], ["M9", 187.5, 137.5], ["M9", 187.5, 145.5],
+  ["M9", 187.5, 179.5], ["M9", 187.5, 187.5], ["M9", 187.5, 195.5],
+  ["M9", 187.5, 229.5], ["M9", 187.5, 237.5], ["M9", 187.5, 245.5],
+  ["M9", 187.5, 279.5], ["M9", 187.5, 287.5], ["M9", 187.5, 295.5],
+  ["M9", 187.5, 329.5], ["M9", 187.5, 337.5], ["M9", 187.5, 345.5],
+]

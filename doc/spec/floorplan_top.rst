@@ -1,8 +1,8 @@
 Die floorplan
 -------------
 
-The top level is a rectangle of 217.8 by 320 um, 1.47 times as tall as it is
-wide. The four slices stand in one column, ``u_slc0`` at the north, with a
+The top level is a rectangle of 243.216 by 375.84 um, 1.55 times as tall as
+it is wide. The four slices stand in one column, ``u_slc0`` at the north, with a
 strip of top area on their west side and ``u_sch`` against the east edge. All
 of the top's own logic sits in the area that the partitions leave free: the
 west strip, the channels between the slices, the write-mux channel between
@@ -15,19 +15,24 @@ the east edge.
 The partitions are placed by ``flow/rsv_top/partitions.tcl``, which finds
 them by master name and computes every position from the die, the strip width
 and the channel widths, so a new partition size moves the floorplan without
-hand edits. The script stops the flow when a channel leaves its range or the
-column no longer fits.
+hand edits. The script stops the flow when a channel leaves its range, the
+east lane gets too narrow or the column no longer fits.
 
 Sizes
 ~~~~~
 
-The die is derived from the partitions' outlines, which their floorplans set
-at 129.168 by 69.12 um for the slice and 40.608 by 174.15 um for SCH. The
-height is the slice column plus a lane above it, and the width is the strip,
-a slice, the write-mux channel and SCH.
+The die is derived from the partitions' outlines, 154.548 by 85.86 um for the
+slice and 40.608 by 174.15 um for SCH, as their floorplans set them. The width
+is the strip, a slice, the write-mux channel and SCH. The height is the slice
+column and a lane above it.
 
-Every plain channel is made as wide as the specification's 12 um allows,
-because the channels carry every wire that crosses the slice column.
+The width is fixed by the strip and the partitions at about 243 um, so a die
+1.5 times as tall would be 365 um. Four slices alone take 343.4 um of that, and
+three channels at the specification's limit of 12 um would make the die
+387.6 um tall (1.59). The slice channels are therefore about 8 um, which keeps
+the die at 1.55 and still leaves 14 rows between the 2 um row halos for the
+buffers of the wires that cross the column. The write-mux channel does not
+set the height, so it stays just under 12 um for the write mux.
 
 .. list-table::
    :header-rows: 1
@@ -37,25 +42,25 @@ because the channels carry every wire that crosses the slice column.
      - um
      - Reason
    * - core margin
-     - 1.08
+     - 1.080
      - four rows, as in the partitions
    * - west strip
-     - 30.02
+     - 30.024
      - vertical tracks for the return trunk (below)
    * - slice column
-     - 129.17
+     - 154.548
      - slice outline
    * - write-mux channel
-     - 11.95
+     - 11.916
      - the write mux, and the wires between the column and ``u_sch``
    * - ``u_sch``
-     - 40.61
+     - 40.608
      - SCH outline
    * - east lane
-     - 4.97
+     - 5.040
      - port buffers of the 332 write pins, outside the 2 um row halo
    * - die width
-     - 217.80
+     - 243.216
      -
 
 .. list-table::
@@ -66,24 +71,25 @@ because the channels carry every wire that crosses the slice column.
      - um
      - Reason
    * - south margin
-     - 2.88
+     - 3.456
      - core margin and the rest of the grid snap
    * - four slices and three channels
-     - 312.19
-     - 4 x 69.12 + 3 x 11.904
+     - 367.524
+     - 4 x 85.86 + 3 x 8.028
    * - north lane
-     - 4.93
+     - 4.860
      - cells that drive ``u_slc0``'s clock, reset and scan pins on its north
        edge
    * - die height
-     - 320.00
+     - 375.840
      -
 
-Partition origins are snapped to 0.576 um in x and 0.192 um in y. These are
-common multiples of the M3 to M7 track pitches (0.036, 0.048 and 0.064 um),
-so every partition pin and supply strap lies on a top track. The slice pitch
-is therefore 81.024 um, which makes each slice channel 11.904 um wide, just
-under the specification's 12 um.
+The core is 4,464 sites by 1,384 rows. Partition origins are snapped to
+0.576 um in x and 0.192 um in y. These are common multiples of the M3 to M7
+track pitches (0.036, 0.048 and 0.064 um), so every partition pin and supply
+strap lies on a top track. The slice height is not a multiple of 0.192 um, so
+the column's foot is snapped and the slice pitch is a whole number of steps,
+93.888 um, which makes each slice channel 8.028 um wide.
 
 Partition positions
 ~~~~~~~~~~~~~~~~~~~
@@ -102,33 +108,33 @@ standard cells are placed.
      - y to (um)
    * - ``u_slc0``
      - 31.104
-     - 245.952
-     - 160.272
-     - 315.072
+     - 285.120
+     - 185.652
+     - 370.980
    * - ``u_slc1``
      - 31.104
-     - 164.928
-     - 160.272
-     - 234.048
+     - 191.232
+     - 185.652
+     - 277.092
    * - ``u_slc2``
      - 31.104
-     - 83.904
-     - 160.272
-     - 153.024
+     - 97.344
+     - 185.652
+     - 183.204
    * - ``u_slc3``
      - 31.104
-     - 2.880
-     - 160.272
-     - 72.000
+     - 3.456
+     - 185.652
+     - 89.316
    * - ``u_sch``
-     - 172.224
-     - 71.808
-     - 212.832
-     - 245.958
+     - 197.568
+     - 100.032
+     - 238.176
+     - 274.182
 
 ``u_sch`` is centred on the slice column, so its west edge faces ``u_slc1``,
-``u_slc2`` and the three channels around them. The top area above and below
-``u_sch`` is wide (about 56 by 72 um on each side), and takes the command
+``u_slc2`` and the channel between them. The top area above and below
+``u_sch`` is wide (about 57 by 100 um on each side), and takes the command
 decoder at the north and the part of the write mux that collects the sectors
 of ``u_slc0`` and ``u_slc3``.
 
@@ -272,11 +278,15 @@ Supply enters through bumps on M9, 16 um across, with each rail's bumps
      - Bump centres (um)
      - Count
    * - VDD
-     - (12.5 + 50i, 12.5 + 50j), i = 0 to 3, j = 0 to 5
-     - 24
+     - (12.5 + 50i, 12.5 + 50j), i = 0 to 4, j = 0 to 7
+     - 40
    * - VSS
-     - (37.5 + 50i, 37.5 + 50j), i = 0 to 3, j = 0 to 5
-     - 24
+     - (37.5 + 50i, 37.5 + 50j), i = 0 to 3, j = 0 to 6
+     - 28
+
+Every bump lies wholly on the die. The next column of VSS bumps, at
+x = 237.5 um, would reach 2.3 um past the east edge, so VSS has one column
+fewer than VDD.
 
 The M9 straps are laid so that a strap of the bump's own rail runs through
 the centre of every bump. The top's share of the static IR drop is the
@@ -304,3 +314,62 @@ on a grid over the core. A group whose site falls on a partition moves to the
 top area just below it, so most groups end up in the channels. The partitions'
 chains pass through the RTL's ``scan_in`` and ``scan_out`` wiring and are not
 touched by the top flow.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads each partition through its views: a LEF abstract, and a Liberty
+timing model for the slow, the typical and the fast corner. The flow times the
+top at the slow and fast corners, and sign-off also reads the typical view.
+``make views`` writes them with
+``flow/common/views.tcl`` from the partition's newest database, or from the
+stage that ``VIEW_SOURCE`` names (``3_place``, ``4_cts``, ``5_route`` or
+``6_final``). Each corner is written in an openroad session of its own,
+because with both corners loaded the fast view gets the slow clock-to-output
+and hides hold misses at the top. The partition's SDC is read with
+``RSV_TIMING_VIEW`` set, so that no driving cell is counted into the arcs.
+The abstract blocks M1 to M6 over the whole partition, which leaves the top
+M7 alone there.
+
+An output that the partition ties to a constant has no arc in the timing
+model, and the top would take it for an unconstrained endpoint. The view
+therefore gives such an output its constant as its Liberty function, as a tie
+cell has. In SCH these are ``wr_strb`` (all ones) and bits 0, 6, 12 and 18 of
+``rgn_count`` (zero, since a slice's sector count is always even).
+
+While the views come from placed partitions, with ideal clocks and wires
+estimated from placement, every top timing figure that rests on them is an
+estimate. The clock insertion delay of each partition enters the views only
+from its clock-tree database on.
+
+Floorplan checks
+~~~~~~~~~~~~~~~~
+
+``make check-floorplan-rsv_top`` runs ``scripts/top_check_floorplan.tcl`` on
+the placed top. It holds the database and the flow's settings to these
+targets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - outline
+     - height between 1.35 and 1.65 times the width
+   * - west strip
+     - at least ``TOP_STRIP_WIDTH`` (30 um) from the core edge to the column
+   * - slice and write-mux channels
+     - wider than the two row halos (4 um), at most 12 um
+   * - partitions
+     - four ``rsv_slc`` in one column and one ``rsv_sch``, R0 and fixed
+   * - pins
+     - every pin on its edge in the table above, at or below M7, north pins
+       east of the column, supply pins on M9
+   * - partition pins
+     - at or below M6
+   * - scan
+     - ``scan_in[35:0]`` reach the slices' chains and ``scan_in[43:36]``
+       SCH's; chains 44 to 51 run through every top scan flop that is not a
+       spare, each at most 1,000 flops long; spare flops have their clocks
+       tied off

@@ -7,6 +7,12 @@
 set block [ord::get_db_block]
 set chains $::env(RSV_SCAN_CHAINS)
 
+# The top's own chains follow the partitions' on its scan ports.
+set first_chain 0
+if {[info exists ::env(RSV_SCAN_FIRST_CHAIN)]} {
+  set first_chain $::env(RSV_SCAN_FIRST_CHAIN)
+}
+
 # Puts a port buffer just inside the core next to the port's pin, for
 # detailed placement to legalize.
 proc rsv_place_at_port {buffer bterm} {
@@ -68,7 +74,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set down [lsort -integer -decreasing -index 1 [lrange $strip 0 [expr {$middle - 1}]]]
   set up [lsort -integer -index 1 [lrange $strip $middle end]]
 
-  set source [rsv_input_buffer "scan_in\[$chain\]" BUFx2_ASAP7_75t_L]
+  set port [expr {$first_chain + $chain}]
+  set source [rsv_input_buffer "scan_in\[$port\]" BUFx2_ASAP7_75t_L]
   set index 0
   foreach flop [concat $down $up] {
     set inst [lindex $flop 2]
@@ -76,7 +83,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set output [$inst findITerm QN]
     set source [$output getNet]
     if {$source eq "NULL"} {
-      set source [odb::dbNet_create $block "scan_chain${chain}_$index"]
+      set source [odb::dbNet_create $block "scan_chain${port}_$index"]
       $output connect $source
     }
     incr index
@@ -84,7 +91,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # The RTL ties scan_out low. The port leaves the tie for a buffer of its
   # own, and the tie goes once nothing else reads it.
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set bterm [$block findBTerm "scan_out\[$port\]"]
   set tie [$bterm getNet]
   $bterm disconnect
   if {$tie ne "NULL" && [llength [$tie getITerms]] + [llength [$tie getBTerms]] <= 1} {
@@ -93,11 +100,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     odb::dbNet_destroy $tie
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out${chain}_buffer"]
-  set port_net [odb::dbNet_create $block "scan_out${chain}_port"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out${port}_buffer"]
+  set port_net [odb::dbNet_create $block "scan_out${port}_port"]
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
   rsv_place_at_port $buffer $bterm
-  utl::info FLW 932 "chain $chain: [expr {$last - $first + 1}] flops"
+  utl::info FLW 932 "chain $port: [expr {$last - $first + 1}] flops"
 }

@@ -9,13 +9,12 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 export TOP_FLOW_DIR PROJECT_ROOT
 
-# partition abstracts, one Liberty view a corner
-SLC_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow/rsv_slc/results/asap7/rsv_slc/base
-SCH_ABSTRACT_DIR ?= $(PROJECT_ROOT)/build/flow/rsv_sch/results/asap7/rsv_sch/base
-export ADDITIONAL_LEFS = $(SLC_ABSTRACT_DIR)/rsv_slc.lef $(SCH_ABSTRACT_DIR)/rsv_sch.lef
-export ADDITIONAL_LIBS = $(SLC_ABSTRACT_DIR)/rsv_slc_slow.lib $(SCH_ABSTRACT_DIR)/rsv_sch_slow.lib
+# partition views, written by the project's Makefile (views-rsv_slc, views-rsv_sch)
+VIEW_DIR ?= $(PROJECT_ROOT)/build/flow/views
+export ADDITIONAL_LEFS = $(VIEW_DIR)/rsv_slc.lef $(VIEW_DIR)/rsv_sch.lef
+export ADDITIONAL_LIBS = $(VIEW_DIR)/rsv_slc_slow.lib $(VIEW_DIR)/rsv_sch_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
-export ADDITIONAL_FAST_LIBS = $(SLC_ABSTRACT_DIR)/rsv_slc_fast.lib $(SCH_ABSTRACT_DIR)/rsv_sch_fast.lib
+export ADDITIONAL_FAST_LIBS = $(VIEW_DIR)/rsv_slc_fast.lib $(VIEW_DIR)/rsv_sch_fast.lib
 
 # synthesis
 # The partitions come in as black boxes from their Liberty views. Their RTL is
@@ -40,10 +39,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_FAST_LIBS)
 
 # floorplan
-export DIE_AREA = 0 0 217.8 320
-export CORE_AREA = 1.08 1.08 216.72 318.92
+export DIE_AREA = 0 0 243.216 375.84
+export CORE_AREA = 1.08 1.08 242.136 374.76
 export TOP_STRIP_WIDTH = 30
-export TOP_SLICE_CHANNEL = 11.9
+export TOP_SLICE_CHANNEL = 8
+export TOP_MUX_CHANNEL = 11.9
 export TOP_EAST_LANE = 4.8
 export TOP_NORTH_LANE = 4.8
 export TOP_CHANNEL_LIMIT = 12
@@ -71,4 +71,6 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export RSV_SCAN_CHAINS = 8
+export RSV_SCAN_FIRST_CHAIN = 44
 export RSV_SPARE_PERCENT = 2

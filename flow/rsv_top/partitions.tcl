@@ -43,13 +43,15 @@ set sch_width [expr {[[$scheduler getMaster] getWidth] / $dbu}]
 set sch_height [expr {[[$scheduler getMaster] getHeight] / $dbu}]
 
 # Slice column, u_slc0 at the north. The lane above u_slc0 holds the cells
-# that drive its clock, reset and scan pins on its north edge.
+# that drive its clock, reset and scan pins on its north edge. The column's
+# foot is snapped, and the pitch is whole grid steps, so every slice origin
+# stays on the grid whatever the slice height.
 set slice_x [snap_up [expr {$core_left + $::env(TOP_STRIP_WIDTH)}] $x_grid]
 set slice_pitch [snap_up [expr {$slice_height + $::env(TOP_SLICE_CHANNEL)}] $y_grid]
 set slice_channel [expr {$slice_pitch - $slice_height}]
 set column_height [expr {3 * $slice_pitch + $slice_height}]
-set column_top [snap_down [expr {$die_top - $::env(TOP_NORTH_LANE)}] $y_grid]
-set column_bottom [expr {$column_top - $column_height}]
+set column_bottom [snap_down [expr {$die_top - $::env(TOP_NORTH_LANE) - $column_height}] $y_grid]
+set column_top [expr {$column_bottom + $column_height}]
 if { $column_bottom < $core_bottom } {
   utl::error FLW 902 "slice column of [format %.3f $column_height] um does not fit under the north lane"
 }
@@ -61,9 +63,13 @@ foreach entry $slices {
   incr index
 }
 
-# SCH against the east edge, centred on the column
-set sch_x [snap_down [expr {$die_right - $::env(TOP_EAST_LANE) - $sch_width}] $x_grid]
+# SCH across the write-mux channel from the column, centred on it
+set sch_x [snap_up [expr {$slice_x + $slice_width + $::env(TOP_MUX_CHANNEL)}] $x_grid]
 set sch_y [snap_down [expr {$column_bottom + ($column_height - $sch_height) / 2}] $y_grid]
+set east_lane [expr {$die_right - $sch_x - $sch_width}]
+if { $east_lane < $::env(TOP_EAST_LANE) } {
+  utl::error FLW 904 "east lane of [format %.3f $east_lane] um is narrower than $::env(TOP_EAST_LANE) um"
+}
 place_macro -macro_name [$scheduler getName] -location [list $sch_x $sch_y] -orientation R0 -exact
 
 # Channel limits
@@ -83,5 +89,4 @@ foreach inst [concat [lmap entry $slices {lindex $entry 1}] $scheduler] {
     [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
 puts [format "west strip %.3f um, slice channels %.3f um, write-mux channel %.3f um, east lane %.3f um, north lane %.3f um" \
-  [expr {$slice_x - $core_left}] $slice_channel $mux_channel [expr {$die_right - $sch_x - $sch_width}] \
-  [expr {$die_top - $column_top}]]
+  [expr {$slice_x - $core_left}] $slice_channel $mux_channel $east_lane [expr {$die_top - $column_top}]]
