@@ -1,0 +1,111 @@
+#!/usr/bin/env bash
+# Chirchiq-RSV checks for every landing, run by 'make ci'
+set -u
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+export NUM_CORES=4
+export PLACED=3_3_place_gp
+mkdir -p build/ci
+log=build/ci
+passed=0
+failed=0
+open=0
+
+# A failing step whose name stands as a key in signoff/pending is open, not
+# failed: the row gives its figure and reason.
+verdict() {
+  local row
+  row=$(grep -E "^$1[[:space:]]" signoff/pending 2>/dev/null | head -n 1)
+  if [ "$2" -eq 0 ]; then
+    echo "STEP $1: PASS"
+    passed=$((passed + 1))
+    if [ -n "$row" ]; then
+      echo "    signoff/pending still lists it: remove the row"
+      failed=$((failed + 1))
+    fi
+  elif [ -n "$row" ]; then
+    echo "STEP $1: OPEN (exit $2, log $log/$1.log): ${row#$1}"
+    open=$((open + 1))
+  else
+    echo "STEP $1: FAIL (exit $2, log $log/$1.log)"
+    tail -n 15 "$log/$1.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+# tools
+missing=0
+for tool in make openroad yosys signoff; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "missing tool: $tool" | tee -a "$log/tools.log"
+    missing=1
+  fi
+done
+if [ ! -d /opt/orfs/flow ]; then
+  echo "missing OpenROAD-flow-scripts in /opt/orfs/flow" | tee -a "$log/tools.log"
+  missing=1
+fi
+verdict tools $missing
+
+# The slice flow through global placement and the SCH synthesis run side by side.
+make global-place-rsv_slc > "$log/flow-rsv_slc.log" 2>&1 &
+slice_flow=$!
+make synth-rsv_sch > "$log/synth-rsv_sch.log" 2>&1 &
+scheduler_synthesis=$!
+
+# Mutants of the three levels run beside the flow, four threads each, and
+# the top's coverage follows the slice's mutants, which finish first.
+declare -A mutant_job
+for level in rsv_slc rsv_sch rsv_top; do
+  (
+    start=$SECONDS
+    signoff run "signoff/$level.toml" --only mutants -j 4 --out "build/ci/mutants-$level" > "$log/mutants-$level.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "$log/mutants-$level.seconds"
+    if [ "$level" = rsv_slc ]; then
+      start=$SECONDS
+      signoff run signoff/rsv_top.toml --only coverage -j 4 --out build/ci/coverage-rsv_top > "$log/coverage-rsv_top.log" 2>&1
+      echo $? > "$log/coverage-rsv_top.status"
+      echo $((SECONDS - start)) > "$log/coverage-rsv_top.seconds"
+    fi
+    exit $status
+  ) &
+  mutant_job[$level]=$!
+done
+
+# sign-off's quick groups at every level
+for level in rsv_slc rsv_sch rsv_top; do
+  signoff run "signoff/$level.toml" --only lock,design,bench --out "build/ci/$level" > "$log/bench-$level.log" 2>&1
+  verdict "bench-$level" $?
+done
+
+for level in rsv_slc rsv_sch rsv_top; do
+  wait "${mutant_job[$level]}"
+  status=$?
+  echo "mutants-$level: $(cat "$log/mutants-$level.seconds" 2>/dev/null) s wall time"
+  verdict "mutants-$level" $status
+done
+echo "coverage-rsv_top: $(cat "$log/coverage-rsv_top.seconds" 2>/dev/null) s wall time"
+verdict coverage-rsv_top "$(cat "$log/coverage-rsv_top.status" 2>/dev/null || echo 1)"
+
+wait $scheduler_synthesis
+verdict synth-rsv_sch $?
+wait $slice_flow
+verdict flow-rsv_slc $?
+
+# early sign-off: the slice on its placed database, the others on their netlists
+make early-placed-rsv_slc > "$log/early-rsv_slc.log" 2>&1
+verdict early-rsv_slc $?
+make early-synth-rsv_sch > "$log/early-rsv_sch.log" 2>&1
+verdict early-rsv_sch $?
+make early-synth-rsv_top > "$log/early-rsv_top.log" 2>&1
+verdict early-rsv_top $?
+
+# the project's own floorplan and scan check
+make check-floorplan-rsv_slc > "$log/check-floorplan-rsv_slc.log" 2>&1
+verdict check-floorplan-rsv_slc $?
+
+echo "open: $open"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
