@@ -85,6 +85,15 @@ the figure.
      - -
      - -
      - 9,381 hold buffers, 44,142 cells
+   * - ``route-sch-1``
+     - ``rsv_sch``
+     - GDS
+     - -6.7
+     - -68
+     - 0 violations
+     - 0
+     - 0 (router)
+     - flow's own extraction
    * - ``route-slc-1``
      - ``rsv_slc``
      - detailed route (failed)
@@ -123,6 +132,7 @@ Records
   slice's scan chains.
 - ``slice_clock_tree_hold.rst``: the slice's clock tree stopped on hold
   buffers.
+- ``sch_route.rst``: SCH routed to GDS.
 - ``slice_route_pin_access.rst``: the slice's detailed routing stopped at the
   mirrored bank's pins.
 - ``top_outline_placement.rst``: top placements on outline views of the
