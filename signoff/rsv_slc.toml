@@ -30,9 +30,18 @@ reason = "scan flops are swapped in after floorplan and the chains are stitched 
 
 # Port budgets: the share of the period spent outside the slice, derived in
 # the specification's section on floorplan and clocking
+# Functional inputs come from flops of the top or SCH at least 80 ps away
+# (8.49% of the functional period). The return valids and tags feed the lane
+# clock-gate enables, so they keep half the cycle outside.
 [[timing.port]]
-name = ["ret_*", "rgn_*", "pick_*", "cfg_*", "rst_n"]
-input_pct = [0.0, 65.0]
+name = ["ret_valid*", "ret_tag*"]
+input_pct = [8.49, 50.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["ret_data*", "rgn_*", "pick_*", "cfg_*", "rst_n"]
+input_pct = [8.49, 65.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
