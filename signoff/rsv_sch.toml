@@ -58,3 +58,17 @@ load_ff = 10.0
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Tied outputs: every write strobes all bytes, and a slice's share of a
+# region is a whole number of blocks of two sectors, so its count is even.
+[[allow]]
+what = "constant_output"
+names = ["wr_strb", "rgn_count[0]", "rgn_count[6]", "rgn_count[12]", "rgn_count[18]"]
+reason = "wr_strb is all ones with every write, and each slice's sector count is even"
+
+# The candidate table finds a region by its number modulo 8, which is unique
+# because at most eight regions are in flight.
+[[allow]]
+what = "unread_input"
+names = ["cand_seq[3]", "cand_seq[4]", "cand_seq[8]", "cand_seq[9]", "cand_seq[13]", "cand_seq[14]", "cand_seq[18]", "cand_seq[19]"]
+reason = "the region table is indexed by the region number modulo 8, and at most eight regions are in flight"
