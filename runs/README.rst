@@ -94,6 +94,15 @@ the figure.
      - 0
      - 0 (router)
      - flow's own extraction
+   * - ``signoff-sch-1``
+     - ``rsv_sch``
+     - sign-off run on ``route-sch-1``
+     - -7.1
+     - -87
+     - met
+     - 0
+     - 0 judged
+     - slack, electrical, gatesim and rtl fail
    * - ``route-slc-1``
      - ``rsv_slc``
      - detailed route (failed)
@@ -132,7 +141,7 @@ Records
   slice's scan chains.
 - ``slice_clock_tree_hold.rst``: the slice's clock tree stopped on hold
   buffers.
-- ``sch_route.rst``: SCH routed to GDS.
+- ``sch_route.rst``: SCH routed to GDS, and its first sign-off run.
 - ``slice_route_pin_access.rst``: the slice's detailed routing stopped at the
   mirrored bank's pins.
 - ``top_outline_placement.rst``: top placements on outline views of the
