@@ -1606,6 +1606,10 @@ module rsv_tb;
 
   initial begin
     int seed;
+
+    // The design's assertions wait for the first reset, because a random
+    // start leaves every register undefined until the reset has reached it.
+    $assertoff;
     errors = 0;
     cycle = 0;
     next_tag = 16'h0100;
@@ -1650,6 +1654,7 @@ module rsv_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
+    $asserton;
 
     run_test(test_name);
     finish();

@@ -34,13 +34,13 @@ module rsv_sch_pick
 
   // entry e holds slot e / 4 of slice e % 4, so the rotation steps through the slices first
   logic [ENTRIES-1:0]  entry_valid;
-  logic [34:0]         entry_addr [ENTRIES];
-  logic [7:0]          entry_channel [ENTRIES];
-  logic [2:0]          entry_region [ENTRIES];
+  logic [ENTRIES-1:0][34:0] entry_addr;
+  logic [ENTRIES-1:0][7:0] entry_channel;
+  logic [ENTRIES-1:0][2:0] entry_region;
   logic [ENTRIES-1:0]  fill;
 
   logic [7:0]          credit_in;
-  logic [7:0]          credit_count [CHANNELS];
+  logic [CHANNELS-1:0][7:0] credit_count;
   logic [7:0]          credit_spent;
   logic [8:0]          credit_level [CHANNELS];
   logic [7:0]          credit_nonzero;

@@ -17,7 +17,7 @@ module rsv_sch_region_table
   output logic [279:0]  base
 );
 
-  logic [7:0] remaining [MAX_REGIONS];
+  logic [MAX_REGIONS-1:0][7:0] remaining;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -19,7 +19,7 @@ module rsv_sch_req_queue
   localparam int DEPTH = 4;
 
   logic [DEPTH-1:0] entry_valid;
-  logic [50:0]      entry_data [DEPTH];
+  logic [DEPTH-1:0][50:0] entry_data;
   logic             pop;
   logic [DEPTH-1:0] kept_valid;
   logic [50:0]      kept_data [DEPTH];

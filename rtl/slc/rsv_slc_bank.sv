@@ -35,8 +35,8 @@ module rsv_slc_bank (
 );
 
   // descriptor queue, four regions of each parity in flight
-  logic [4:0] desc_seq_q [4];
-  logic [5:0] desc_count_q [4];
+  logic [3:0][4:0] desc_seq_q;
+  logic [3:0][5:0] desc_count_q;
   logic [1:0] desc_head_q;
   logic [1:0] desc_tail_q;
   logic [2:0] desc_used_q;

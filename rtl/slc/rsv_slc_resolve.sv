@@ -30,9 +30,9 @@ module rsv_slc_resolve
 
   // tag fields follow the beat
   logic [STAGES:0] valid_q;
-  logic [6:0]      word_q [STAGES + 1];
-  logic            part_q [STAGES + 1];
-  logic [4:0]      region_q [STAGES + 1];
+  logic [STAGES:0][6:0] word_q;
+  logic [STAGES:0]      part_q;
+  logic [STAGES:0][4:0] region_q;
 
   always_comb begin
     valid_q[0] = issue_valid;

@@ -33,7 +33,7 @@ module rsv_slc_unorm
   end
 
   // group sums
-  logic [11:0] group_sum_q [2][4];
+  logic [1:0][3:0][11:0] group_sum_q;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 2; g++) begin

@@ -46,12 +46,12 @@ module rsv_top_l2_return
   logic [POINTER_BITS-1:0] head_q;
   logic [POINTER_BITS-1:0] credit_q;
   logic [POINTER_BITS-1:0] credit_plus_q;
-  logic [1:0]              slice_q [DEPTH];
+  logic [DEPTH-1:0][1:0]   slice_q;
   logic [1:0]              credit_slice_q;
   logic                    full_q;
   logic                    near_full_q;
   logic                    credit_pulse_q;
-  logic [LANE_BITS-1:0]    reserved_q [SLICES];
+  logic [SLICES-1:0][LANE_BITS-1:0] reserved_q;
   logic [3:0]              landed_valid_q;
 
   logic landed;
