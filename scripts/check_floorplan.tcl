@@ -5,7 +5,7 @@ set targets {
   rsv_slc {
     utilization 52
     macros 2
-    bank_channel 18.5
+    bank_channel 18.42
     chains 9
     longest_chain 1000
     top_layer M6
@@ -193,19 +193,31 @@ foreach macro $macros {
   }
 }
 
-# The banks face their pin edges to each other across one channel.
+# Both banks have their pins on their west edge, on one 0.432 um grid from the
+# core's west edge (sites, M3 and M5 tracks all repeat there), and one channel
+# lies between the west bank's east edge and the east bank's pin edge.
 if {[llength $pin_edges] == 2} {
   lassign [lsort -integer -index 0 $pin_edges] west east
-  set channel [microns [expr {[lindex $east 0] - [lindex $west 0]}]]
-  if {[lindex $west 1] ne "east" || [lindex $east 1] ne "west"} {
-    fail "banks do not face each other: [lindex $west 2] has its pins on its [lindex $west 1] edge, [lindex $east 2] on its [lindex $east 1] edge"
+  set west_box [[$block findInst [lindex $west 2]] getBBox]
+  set channel [microns [expr {[lindex $east 0] - [$west_box xMax]}]]
+  set grid [expr {round(0.432 * $dbu)}]
+  set off_grid {}
+  foreach edge [list $west $east] {
+    if {([lindex $edge 0] - [$core xMin]) % $grid} {
+      lappend off_grid [lindex $edge 2]
+    }
+  }
+  if {[lindex $west 1] ne "west" || [lindex $east 1] ne "west"} {
+    fail "bank pins do not both face west: [lindex $west 2] has its pins on its [lindex $west 1] edge, [lindex $east 2] on its [lindex $east 1] edge"
+  } elseif {[llength $off_grid]} {
+    fail "pin edge off the 0.432 um grid from the core's west edge: $off_grid"
   } elseif {abs($channel - [dict get $target bank_channel]) > 0.06} {
     fail "bank channel is [format %.2f $channel] um, planned [dict get $target bank_channel]"
   } else {
-    pass "banks face each other across a [format %.2f $channel] um channel"
+    pass "both banks' pins face west on the 0.432 um grid, with a [format %.2f $channel] um channel between them"
   }
 } elseif {[llength $pin_edges]} {
-  fail "[llength $pin_edges] macros, and the pin-facing rule is for a pair"
+  fail "[llength $pin_edges] macros, and the bank rule is for a pair"
 }
 
 # pins: side and layer of every signal pin, and supply pins on the supply layer

@@ -85,16 +85,21 @@ Slice floorplan
 ~~~~~~~~~~~~~~~
 
 The two ``fakeregfile_128x64`` banks sit flush with the north core edge, side
-by side, with their pin edges facing each other across one channel. Every pin
-of this macro is on one edge, on M4. The west bank is mirrored (``MY``), so
-its pins face east, and the east bank is unrotated (``R0``), so its pins face
-west. The resolve writes both banks and the drain reads both, so their write
-data, addresses and read data all meet in that channel, which is centred at
-60% of the core width, between the resolve and the read-ahead buffer. Rotated
+by side and both unrotated (``R0``). Every pin of this macro is on its west
+edge, on M4, so the west bank's pins face the resolve, which writes it, and the
+east bank's pins face the channel between the two banks. The drain's read data
+leave the west bank eastwards over it on M6. The channel is centred at 60% of
+the core width, between the resolve and the read-ahead buffer. Rotated
 orientations are not used, because they would turn the M4 pins across the M4
 tracks.
 
-The channel is 18.5 um wide: 14.5 um of rows between two keep-outs of 2 um.
+Both banks stand on a 0.432 um grid from the core's west edge, where the
+sites (0.054 um), the M3 tracks (0.036 um) and the M5 tracks (0.048 um) all
+repeat, so every pin of either bank sits in the same place among the tracks.
+A first layout had the west bank mirrored (``MY``) off that grid, with its pins
+facing east, and the detailed router found no path to its pins.
+
+The channel is 18.42 um wide: 14.42 um of rows between two keep-outs of 2 um.
 Rows shorter than 14 um next to a macro get no tap cell, and cells in them
 would be too far from a tap. The keep-outs are the rows that the tap step cuts
 2 um around each macro (``MACRO_ROWS_HALO_X`` and ``_Y``), so no cell blocks

@@ -55,7 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Sign-off read the routed SCH 7 ps worse than the flow's last report did,
+# so repair aims 15 ps above zero.
+export SETUP_SLACK_MARGIN = 15
 
 # routing
 export MIN_ROUTING_LAYER = M2

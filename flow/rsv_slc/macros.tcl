@@ -1,10 +1,15 @@
 # Reorder-bank macros
 
-# The two banks sit flush with the north core edge with their pin edges facing
-# each other across one channel. The resolve writes them from the west and the
-# drain reads them to the read-ahead buffer in the east, and both buses reach
-# the two banks from the shared channel. The channel leaves 14.5 um of rows
-# between the keep-outs, because shorter rows get no tap.
+# The two banks sit flush with the north core edge, both unrotated (R0), so
+# that both have their pins on their west edge: the west bank's face the
+# resolve, which writes it, the east bank's face the channel between the two.
+# The drain's read data leave the west bank over it on M6. Both banks stand on
+# one 0.432 um grid from the core's west edge, where the sites (0.054), the M3
+# tracks (0.036) and the M5 tracks (0.048) all repeat, so that every pin sits
+# in the same place among the tracks. A mirrored (MY) west bank, off that grid,
+# left the router no path to its pins (DRT-0255, run slice-route-1). The
+# channel leaves 14.4 um of rows between the keep-outs, because shorter rows
+# get no tap.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,16 +34,15 @@ set bank_height [expr {[$master getHeight] / double($dbu)}]
 set channel [expr {14.5 + 2 * $::env(MACRO_ROWS_HALO_X)}]
 
 # the channel's centre lies at 60% of the core width, between resolve and read-ahead
-set site_width 0.054
+set grid 0.432
 set channel_centre [expr {$core_left + 0.60 * $core_width}]
 set west_left [expr {$channel_centre - $channel / 2 - $bank_width}]
-set west_left [expr {$core_left + round(($west_left - $core_left) / $site_width) * $site_width}]
+set west_left [expr {$core_left + round(($west_left - $core_left) / $grid) * $grid}]
 set east_left [expr {$west_left + $bank_width + $channel}]
-set east_left [expr {$core_left + round(($east_left - $core_left) / $site_width) * $site_width}]
+set east_left [expr {$core_left + round(($east_left - $core_left) / $grid) * $grid}]
 set bottom [expr {$core_top - $bank_height}]
 
-# MY puts the west bank's pins on its east edge, R0 keeps the east bank's on its west edge.
-place_macro -macro_name [lindex $banks 0 0] -location [list $west_left $bottom] -orientation MY -exact
+place_macro -macro_name [lindex $banks 0 0] -location [list $west_left $bottom] -orientation R0 -exact
 place_macro -macro_name [lindex $banks 1 0] -location [list $east_left $bottom] -orientation R0 -exact
 foreach bank $banks {
   [lindex $bank 1] setPlacementStatus FIRM
