@@ -23,7 +23,7 @@ rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/conf
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff targets targets-bad-inputs early check-floorplan strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -133,6 +133,15 @@ early: early-placed-rsv_slc early-synth-rsv_sch early-synth-rsv_top
 signoff-%: finish-%
 	signoff run signoff/$*.toml
 signoff: check-floorplan $(addprefix signoff-,$(LEVELS))
+
+# the targets that sign-off does not measure, on each level's final database
+targets-%: finish-%
+	bash scripts/targets/run.sh $* $(call results,$*)
+targets-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
+	bash scripts/targets/run.sh rsv_top $(call results,rsv_top)
+targets: $(addprefix targets-,$(LEVELS))
+targets-bad-inputs:
+	bash tests/targets/run_bad_inputs.sh
 
 # the checks of every landing: testbench, mutants, coverage, the slice flow
 # through global placement, early sign-off and the floorplan checks

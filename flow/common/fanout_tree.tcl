@@ -74,5 +74,6 @@ proc rsv_fanout_tree {net_name leaf_master upper_master fanout upper_fanout} {
     set loads $next
     incr level
   }
+  global_connect
   utl::info FLW 921 "fanout tree on $net_name: $buffers buffers in $level levels, [llength $loads] loads left on the driver"
 }

@@ -74,3 +74,13 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export RSV_SCAN_CHAINS = 8
 export RSV_SCAN_FIRST_CHAIN = 44
 export RSV_SPARE_PERCENT = 2
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 15
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
