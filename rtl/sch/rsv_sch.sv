@@ -256,6 +256,7 @@ module rsv_sch
   rsv_sch_pick u_pick (
     .clk           (clk),
     .rst_n         (rst_local_n),
+    .rst_early_n   (rst_n),
     .rst_port_n    (rst_port_n),
     .fill_valid    (fill_valid),
     .fill_slot     (fill_slot),

@@ -10,6 +10,7 @@ module rsv_sch_pick
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_early_n,
   input  logic          rst_port_n,
 
   // entry fills from the destination calculators, slice k in field k
@@ -147,6 +148,13 @@ module rsv_sch_pick
     end
   end
 
+  // A pick spends a credit only once the candidate table has been reset. After a reset of
+  // one cycle the credit counters leave reset two edges before the table does, and a stale
+  // entry picked in between would take a fresh credit.
+  logic [7:0] spend;
+
+  assign spend = pick_channel & {8{rst_n & rst_early_n}};
+
   // credit counters, port logic
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
@@ -159,8 +167,8 @@ module rsv_sch_pick
       for (int c = 0; c < CHANNELS; c++) begin
         credit_count[c] <= credit_level[c][7:0];
       end
-      credit_spent <= pick_channel;
-      credit_nonzero <= (level_two & pick_channel) | (level_one & ~pick_channel);
+      credit_spent <= spend;
+      credit_nonzero <= (level_two & spend) | (level_one & ~spend);
     end
   end
 
@@ -215,19 +223,33 @@ module rsv_sch_pick
   end
 
   // checks
+`ifndef RSV_NO_ASSERTIONS
   a_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_grant_valid: assert property (@(posedge clk) disable iff (!rst_n) (grant & ~entry_valid) == '0);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_fill_empty: assert property (@(posedge clk) disable iff (!rst_n) (fill & entry_valid) == '0);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_pick_credit: assert property (@(posedge clk) disable iff (!rst_n)
     (pick_channel & ~(credit_nonzero | credit_in)) == '0);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_pick_spacing: assert property (@(posedge clk) disable iff (!rst_n)
     (pick_channel & blocked) == '0);
+`endif
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_credit_check
+`ifndef RSV_NO_ASSERTIONS
     a_credit_overflow: assert property (@(posedge clk) disable iff (!rst_port_n)
       !credit_level[c][8]);
+`endif
+`ifndef RSV_NO_ASSERTIONS
     a_credit_nonzero: assert property (@(posedge clk) disable iff (!rst_port_n)
       credit_nonzero[c] == (credit_count[c] != 8'(credit_spent[c])));
+`endif
   end
 
 endmodule

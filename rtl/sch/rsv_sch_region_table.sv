@@ -44,9 +44,13 @@ module rsv_sch_region_table
     end
   end
 
+`ifndef RSV_NO_ASSERTIONS
   a_alloc_free: assert property (@(posedge clk) disable iff (!rst_n)
     alloc_valid |-> !busy[alloc_region]);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_retire_busy: assert property (@(posedge clk) disable iff (!rst_n)
     retire_valid |-> busy[retire_region]);
+`endif
 
 endmodule

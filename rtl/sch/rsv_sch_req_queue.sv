@@ -67,7 +67,9 @@ module rsv_sch_req_queue
   assign req_tag = entry_data[0][50:35];
   assign req_addr = entry_data[0][34:0];
 
+`ifndef RSV_NO_ASSERTIONS
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     push_valid |-> !kept_valid[DEPTH - 1]);
+`endif
 
 endmodule

@@ -149,20 +149,30 @@ module rsv_sch_write_stage
     return sector[2:0] ^ sector[5:3] ^ sector[8:6] ^ sector[11:9] ^ sector[14:12];
   endfunction
 
+`ifndef RSV_NO_ASSERTIONS
   a_data_has_addr: assert property (@(posedge clk) disable iff (!rst_n)
     wsec_valid |-> read_ptr != write_ptr);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_queue_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     picked_valid |-> write_ptr != {~read_ptr[3], read_ptr[2:0]});
+`endif
   // A pick enters the queue one cycle later and reaches the pins two cycles after its pop,
   // so every entry written seven or more edges ago must have been popped. The check waits
   // for eight cycles out of reset because the pointers before a reset mean nothing after it.
+`ifndef RSV_NO_ASSERTIONS
   a_pick_to_pin: assert property (@(posedge clk) disable iff (!rst_n)
     $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
     && $past(rst_n, 5) && $past(rst_n, 6) && $past(rst_n, 7) && $past(rst_n, 8)
     |-> (read_ptr - $past(write_ptr, 7)) < 4'd8);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_channel_spacing_1: assert property (@(posedge clk) disable iff (!rst_port_n)
     out_valid && $past(out_valid, 1) |-> channel_of(wr_addr[14:0]) != channel_of($past(wr_addr[14:0], 1)));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   a_channel_spacing_2: assert property (@(posedge clk) disable iff (!rst_port_n)
     out_valid && $past(out_valid, 2) |-> channel_of(wr_addr[14:0]) != channel_of($past(wr_addr[14:0], 2)));
+`endif
 
 endmodule

@@ -88,11 +88,16 @@ module rsv_slc_arbiter #(
   logic [WIDTH-1:0] selected;
   logic             issue_clk;
 
+  logic [DEPTH-1:0]            lane_select;
+  logic [DEPTH-1:0][WIDTH-1:0] lane_entries;
+
   always_comb begin
     selected = '0;
     for (int n = 0; n < 4; n++) begin
+      lane_select = select_q[n];
+      lane_entries = entries[n];
       for (int i = 0; i < DEPTH; i++) begin
-        selected = selected | ({WIDTH{select_q[n][i]}} & entries[n][i]);
+        selected = selected | ({WIDTH{lane_select[i]}} & lane_entries[i]);
       end
     end
   end
@@ -108,6 +113,8 @@ module rsv_slc_arbiter #(
     issue_entry <= selected;
   end
 
+`ifndef RSV_NO_ASSERTIONS
   pair_starts_with_part0: assert property (@(posedge clk) disable iff (!rst_local_n) ~(pair_mode & taken_q & (locked_q == selected[WIDTH-6])));
+`endif
 
 endmodule

@@ -136,9 +136,17 @@ module rsv_slc_bank (
     .rd_data(rd_data)
   );
 
+`ifndef RSV_NO_ASSERTIONS
   descriptor_overflow: assert property (@(posedge clk) disable iff (!rst_local_n) !(rgn_push & (desc_used_q == 3'd4) & ~advance));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   write_outside_region: assert property (@(posedge clk) disable iff (!rst_local_n) ~wr_en | (open & (wr_region == region)));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   half_written_twice: assert property (@(posedge clk) disable iff (!rst_local_n) (written_q & written_set) == '0);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   drain_past_count: assert property (@(posedge clk) disable iff (!rst_local_n) ~drain_take | (open & (drained_q != region_count)));
+`endif
 
 endmodule

@@ -86,11 +86,15 @@ module rsv_slc_lane #(
     head = head_q;
     head_region = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_region = head_region | ({5{head_q[i]}} & entries[i][WIDTH-1 -: 5]);
+      head_region = head_region | ({5{head_q[i]}} & 5'(entries[i] >> (WIDTH - 5)));
     end
   end
 
+`ifndef RSV_NO_ASSERTIONS
   lane_overflow: assert property (@(posedge clk) disable iff (!rst_local_n) !(push & full));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   lane_underflow: assert property (@(posedge clk) disable iff (!rst_local_n) !(pop & ~has_one));
+`endif
 
 endmodule

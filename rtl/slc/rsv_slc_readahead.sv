@@ -122,8 +122,14 @@ module rsv_slc_readahead (
     sec_data <= slot_data[pick_slot_q];
   end
 
+`ifndef RSV_NO_ASSERTIONS
   pick_of_empty_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~pick_valid_q | full_q[pick_slot_q]);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   reserve_of_busy_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~reserve | slot_free[reserve_slot]);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   fill_of_full_slot: assert property (@(posedge clk) disable iff (!rst_local_n) ~fill_valid | ~full_q[fill_slot]);
+`endif
 
 endmodule

@@ -35,8 +35,8 @@ module rsv_slc_unorm
   // group sums
   logic [1:0][3:0][11:0] group_sum_q;
 
-  always_ff @(posedge clk) begin
-    for (int g = 0; g < 2; g++) begin
+  for (genvar g = 0; g < 2; g++) begin : g_group
+    always_ff @(posedge clk) begin
       for (int c = 0; c < 4; c++) begin
         group_sum_q[g][c] <= 12'(field[4 * g][c]) + 12'(field[4 * g + 1][c]) + 12'(field[4 * g + 2][c]) + 12'(field[4 * g + 3][c]);
       end
@@ -50,8 +50,8 @@ module rsv_slc_unorm
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       total[c] = 13'(group_sum_q[0][c]) + 13'(group_sum_q[1][c]);
-      average[0][c] = group_sum_q[0][c][11:2];
-      average[1][c] = group_sum_q[1][c][11:2];
+      average[0][c] = 10'(group_sum_q[0][c] >> 2);
+      average[1][c] = 10'(group_sum_q[1][c] >> 2);
       average[2][c] = total[c][12:3];
     end
   end

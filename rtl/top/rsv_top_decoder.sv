@@ -367,11 +367,17 @@ module rsv_top_decoder
   end
 
   // checks
+`ifndef RSV_NO_ASSERTIONS
   job_done_when_active: assert property (@(posedge clk) disable iff (!rst_n)
     job_done |-> active_q && !done_pending_q);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   response_queue_limit: assert property (@(posedge clk) disable iff (!rst_n)
     rsp_count_q <= 2'd2);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   resolve_has_place: assert property (@(posedge clk) disable iff (!rst_n)
     enqueue |-> !(queued_q && active_q));
+`endif
 
 endmodule

@@ -99,9 +99,13 @@ module rsv_top_l2_request
   assign issue_slice = out_q[SECTOR_ADDR_BITS+TAG_SLICE_LSB+1:SECTOR_ADDR_BITS+TAG_SLICE_LSB];
 
   // checks
+`ifndef RSV_NO_ASSERTIONS
   skid_never_overrun: assert property (@(posedge clk) disable iff (!rst_n)
     in_fire |-> !skid_valid_q);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   valid_held_until_taken: assert property (@(posedge clk) disable iff (!rst_n || !port_enable)
     l2_req_valid && !l2_req_ready |=> l2_req_valid || !port_enable);
+`endif
 
 endmodule

@@ -175,10 +175,14 @@ module rsv_top_l2_return
       end
     end
 
+`ifndef RSV_NO_ASSERTIONS
     lane_limit: assert property (@(posedge clk) disable iff (!rst_n)
       reserved_q[k] <= LANE_FULL);
+`endif
+`ifndef RSV_NO_ASSERTIONS
     lane_free_reserved: assert property (@(posedge clk) disable iff (!rst_n)
       lane_free[k] |-> reserved_q[k] != '0);
+`endif
   end
 
   // landing flops
@@ -219,21 +223,37 @@ module rsv_top_l2_return
   assign credited = credit_q - head_q;
   assign landed_slice = landed_tag[TAG_SLICE_LSB+1:TAG_SLICE_LSB];
 
+`ifndef RSV_NO_ASSERTIONS
   outstanding_limit: assert property (@(posedge clk) disable iff (!rst_n)
     outstanding <= POINTER_BITS'(DEPTH));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   credit_within_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
     uncredited <= outstanding && credited <= outstanding);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   credit_needs_request: assert property (@(posedge clk) disable iff (!rst_n)
     grant |-> uncredited != '0);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   issue_below_limit: assert property (@(posedge clk) disable iff (!rst_n)
     issue |-> outstanding < POINTER_BITS'(DEPTH));
+`endif
+`ifndef RSV_NO_ASSERTIONS
   landed_was_credited: assert property (@(posedge clk) disable iff (!rst_n)
     landed |-> credited != '0);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   landed_matches_head: assert property (@(posedge clk) disable iff (!rst_n)
     landed |-> slice_q[head_q[INDEX_BITS-1:0]] == landed_slice);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   credit_slice_tracks_fifo: assert property (@(posedge clk) disable iff (!rst_n)
     uncredited != '0 |-> credit_slice_q == slice_q[credit_q[INDEX_BITS-1:0]]);
+`endif
+`ifndef RSV_NO_ASSERTIONS
   landed_one_slice: assert property (@(posedge clk) disable iff (!rst_n)
     (landed_valid_q & (landed_valid_q - 4'd1)) == 4'd0);
+`endif
 
 endmodule

@@ -45,7 +45,9 @@ module rsv_top_write_mux
     wsec_data <= merged;
   end
 
+`ifndef RSV_NO_ASSERTIONS
   one_sector_per_cycle: assert property (@(posedge clk) disable iff (!rst_n)
     (sec_valid & (sec_valid - 4'd1)) == 4'd0);
+`endif
 
 endmodule
