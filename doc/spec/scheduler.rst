@@ -278,8 +278,11 @@ low. It is therefore low from the first cycle that the port reset is
 asserted until the staging behind it has been reset, even after a reset of
 one cycle. Credit pulses
 are counted from the first edge at which ``rst_port_n`` is high, while the
-rest of SCH is still in reset. No pick can happen then, because every
-candidate entry is empty.
+rest of SCH is still in reset. After a reset of one cycle the candidate table
+is reset two edges after the credit counters, so a stale entry can still be
+picked in between. Such a pick spends no credit, because the spend is masked
+with SCH's ``rst_n`` and its local stage until the table has been reset.
+The four-state run with a one-cycle reset found this window.
 
 Sizes
 ~~~~~
