@@ -23,7 +23,7 @@ rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/conf
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff targets targets-bad-inputs early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff targets targets-bad-inputs scan scan-bad-input fourstate fourstate-bad-input early check-floorplan strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -142,6 +142,22 @@ targets-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
 targets: $(addprefix targets-,$(LEVELS))
 targets-bad-inputs:
 	bash tests/targets/run_bad_inputs.sh
+
+# scan shift through every chain of a level's final netlist, the top's with
+# the partitions' netlists
+scan-%: finish-%
+	bash scripts/scan/scan_shift.sh $* $(call results,$*)/6_final.v
+scan-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
+	bash scripts/scan/scan_shift.sh rsv_top $(foreach level,rsv_top rsv_slc rsv_sch,$(call results,$(level))/6_final.v)
+scan: $(addprefix scan-,$(LEVELS))
+scan-bad-input: finish-rsv_sch
+	bash tests/scan/run_bad_input.sh $(call results,rsv_sch)/6_final.v
+
+# four-state Icarus run of the RTL from reset
+fourstate:
+	bash scripts/fourstate/fourstate.sh
+fourstate-bad-input:
+	bash tests/fourstate/run_bad_input.sh
 
 # the checks of every landing: testbench, mutants, coverage, the slice flow
 # through global placement, early sign-off and the floorplan checks

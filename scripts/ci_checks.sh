@@ -36,7 +36,7 @@ verdict() {
 
 # tools
 missing=0
-for tool in make openroad yosys signoff; do
+for tool in make openroad yosys signoff iverilog; do
   if ! command -v "$tool" >/dev/null; then
     echo "missing tool: $tool" | tee -a "$log/tools.log"
     missing=1
@@ -79,6 +79,12 @@ for level in rsv_slc rsv_sch rsv_top; do
   signoff run "signoff/$level.toml" --only lock,design,bench --out "build/ci/$level" > "$log/bench-$level.log" 2>&1
   verdict "bench-$level" $?
 done
+
+# four-state Icarus run from reset, and the same on RTL with a reset removed
+make fourstate > "$log/fourstate.log" 2>&1
+verdict fourstate $?
+make fourstate-bad-input > "$log/fourstate-bad-input.log" 2>&1
+verdict fourstate-bad-input $?
 
 for level in rsv_slc rsv_sch rsv_top; do
   wait "${mutant_job[$level]}"
