@@ -23,7 +23,7 @@ rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/conf
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff targets targets-bad-inputs scan scan-bad-input fourstate fourstate-bad-input early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff targets targets-bad-inputs scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -152,6 +152,14 @@ scan-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
 scan: $(addprefix scan-,$(LEVELS))
 scan-bad-input: finish-rsv_sch
 	bash tests/scan/run_bad_input.sh $(call results,rsv_sch)/6_final.v
+
+# flat timing across the hierarchy, from every level's final netlist and SPEF
+flat_files = $(call results,$(1))/6_final.v $(call results,$(1))/6_final.spef
+flat-timing: finish-rsv_slc finish-rsv_sch finish-rsv_top
+	bash scripts/flat_timing/run_flat_timing.sh --top $(call flat_files,rsv_top) \
+	  --partition rsv_slc $(call flat_files,rsv_slc) --partition rsv_sch $(call flat_files,rsv_sch)
+flat-timing-bad-input: finish-rsv_slc finish-rsv_sch finish-rsv_top
+	bash tests/flat_timing/run_bad_input.sh
 
 # four-state Icarus run of the RTL from reset
 fourstate:
