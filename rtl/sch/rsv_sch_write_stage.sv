@@ -142,7 +142,11 @@ module rsv_sch_write_stage
     wr_data <= stage_data;
   end
 
-  assign wr_valid = out_valid && port_enable;
+  // out_valid is set only while the port enable is high, which implies both
+  // delayed copies of rst_port_n at the next edge, so the pin needs only
+  // rst_port_n itself. That keeps the pin-to-pin path from rst_port_n to one
+  // gate.
+  assign wr_valid = out_valid && rst_port_n;
 
   // checks
   function automatic logic [2:0] channel_of(input logic [14:0] sector);
