@@ -1,7 +1,7 @@
 Die floorplan
 -------------
 
-The top level is a rectangle of 243.216 by 375.84 um, 1.55 times as tall as
+The top level is a rectangle of 253.584 by 375.84 um, 1.48 times as tall as
 it is wide. The four slices stand in one column, ``u_slc0`` at the north, with a
 strip of top area on their west side and ``u_sch`` against the east edge. All
 of the top's own logic sits in the area that the partitions leave free: the
@@ -26,11 +26,11 @@ slice and 40.608 by 174.15 um for SCH, as their floorplans set them. The width
 is the strip, a slice, the write-mux channel and SCH. The height is the slice
 column and a lane above it.
 
-The width is fixed by the strip and the partitions at about 243 um, so a die
-1.5 times as tall would be 365 um. Four slices alone take 343.4 um of that, and
+The width is fixed by the strip and the partitions at about 254 um, so a die
+1.5 times as tall would be 380 um. Four slices alone take 343.4 um of that, and
 three channels at the specification's limit of 12 um would make the die
-387.6 um tall (1.59). The slice channels are therefore about 8 um, which keeps
-the die at 1.55 and still leaves 14 rows between the 2 um row halos for the
+387.6 um tall (1.53). The slice channels are therefore about 8 um, which keeps
+the die at 1.48 and still leaves 14 rows between the 2 um row halos for the
 buffers of the wires that cross the column. The write-mux channel does not
 set the height, so it stays just under 12 um for the write mux.
 
@@ -45,7 +45,7 @@ set the height, so it stays just under 12 um for the write mux.
      - 1.080
      - four rows, as in the partitions
    * - west strip
-     - 30.024
+     - 40.392
      - vertical tracks for the return trunk (below)
    * - slice column
      - 154.548
@@ -60,7 +60,7 @@ set the height, so it stays just under 12 um for the write mux.
      - 5.040
      - port buffers of the 332 write pins, outside the 2 um row halo
    * - die width
-     - 243.216
+     - 253.584
      -
 
 .. list-table::
@@ -84,7 +84,7 @@ set the height, so it stays just under 12 um for the write mux.
      - 375.840
      -
 
-The core is 4,464 sites by 1,384 rows. Partition origins are snapped to
+The core is 4,656 sites by 1,384 rows. Partition origins are snapped to
 0.576 um in x and 0.192 um in y. These are common multiples of the M3 to M7
 track pitches (0.036, 0.048 and 0.064 um), so every partition pin and supply
 strap lies on a top track. The slice height is not a multiple of 0.192 um, so
@@ -107,29 +107,29 @@ standard cells are placed.
      - x to (um)
      - y to (um)
    * - ``u_slc0``
-     - 31.104
+     - 41.472
      - 285.120
-     - 185.652
+     - 196.020
      - 370.980
    * - ``u_slc1``
-     - 31.104
+     - 41.472
      - 191.232
-     - 185.652
+     - 196.020
      - 277.092
    * - ``u_slc2``
-     - 31.104
+     - 41.472
      - 97.344
-     - 185.652
+     - 196.020
      - 183.204
    * - ``u_slc3``
-     - 31.104
+     - 41.472
      - 3.456
-     - 185.652
+     - 196.020
      - 89.316
    * - ``u_sch``
-     - 197.568
+     - 207.936
      - 100.032
-     - 238.176
+     - 248.544
      - 274.182
 
 ``u_sch`` is centred on the slice column, so its west edge faces ``u_slc1``,
@@ -155,27 +155,32 @@ M7:
 
    * - Layer
      - Pitch (um)
-     - Tracks in 30 um
+     - Tracks in 40 um
      - Other use in the strip
    * - M3
      - 0.036
-     - 833
+     - 1,122
      - cell pin access
    * - M5
      - 0.048
-     - 625
+     - 841
      - supply straps, 0.384 um in 5.4 um
    * - M7
      - 0.064
-     - 469
+     - 631
      - supply straps, 1.088 um in 10.8 um
    * - total
      -
-     - 1,927
+     - 2,594
      -
 
-With the global router's derating of 25% on M3 to M7, about 1,400 tracks
-remain for 1,088 trunk bits and the request and credit wires. The slices take
+With the global router's derating of 25% on M3 to M7, about 1,950 tracks
+remain for 1,088 trunk bits and the request and credit wires. A first strip of
+30 um (1,400 tracks after derating) left the global router with 6,347 of
+vertical overflow after ten of its extra passes, nearly all of it in the strip
+and at the slices' west edges between y = 175 and 300 um, where the strip's
+cells crowd the pin-access tracks (run ``route-top-early``). The strip was
+widened by 10 um for the routed top. The slices take
 their return pins on the west edge on M4 and M6, on every other track, so the
 trunk turns into each slice on the layer of the pin. Horizontal wires can
 only cross the column in the slice channels and the north lane, because over
@@ -358,7 +363,7 @@ targets:
    * - outline
      - height between 1.35 and 1.65 times the width
    * - west strip
-     - at least ``TOP_STRIP_WIDTH`` (30 um) from the core edge to the column
+     - at least ``TOP_STRIP_WIDTH`` (40 um) from the core edge to the column
    * - slice and write-mux channels
      - wider than the two row halos (4 um), at most 12 um
    * - partitions
