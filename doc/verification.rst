@@ -488,13 +488,55 @@ The remaining slice survivors cannot change any pin of the engine:
      - SCH samples them only with ``cand_valid``, which follows the same
        reservation that loads them in the unchanged design.
 
+Checks beside the bench
+-----------------------
+
+The RTL's assertions judge nothing until ten cycles after the bench's first
+reset (``$assertoff`` until then). Gate-level runs start from random states,
+and a slice's local reset is a flop that can read as released before the
+reset has reached it.
+
+Four checks of the project's own cover what neither the bench nor the
+sign-off command sees. Each was seen to fail on a broken input by its test
+under ``tests/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - What it does
+     - Broken input that fails it
+   * - four-state run (``make fourstate``)
+     - Icarus runs ``rsv_top`` from a four-cycle and a one-cycle reset with
+       ten commands, and holds 63 control outputs to 0 or 1 in every cycle
+       after the first reset edge, and each port's data to known values
+       while its valid is high.
+     - RTL with the reset of the decoder's response count removed
+   * - scan shift (``make scan-LEVEL``)
+     - traces every chain of a final netlist from ``scan_in`` to
+       ``scan_out`` and shifts a pattern through it in Icarus, with
+       ``scan_en`` high and cell models built from the Liberty; a chain of
+       more than 1,000 flops fails.
+     - one flop's SI moved to another chain, and one clock gate's SE tied
+       low
+   * - flat timing (``make flat-timing``)
+     - times ``rsv_top`` with the partitions' final netlists and SPEF in
+       OpenSTA, each mode at SS and FF, with 5% OCV.
+     - a missing, foreign or cut SPEF, and a netlist that does not link
+   * - targets (``make targets-LEVEL``)
+     - utilization, outline and channels, SLVT share, spare pool and clock
+       arrival and skew on a final database.
+     - 25 edited copies of databases (``tests/targets/``)
+
 Not covered
 -----------
 
 - The respun revision (third-last channel in the pick, RGB10A2 alpha rounded
   half up) has no bench switch yet. Its same-channel spacing of four cycles
   and its alpha rule need a model change that goes with the revision.
-- Scan ports are held at 0. Scan shift is simulated by its own script.
+- Scan ports are held at 0 in the bench. Scan shift is simulated by its own
+  check (above).
 - The bench allows 16 cycles from a job's last write to its answer being
   queued, and from a change of job state to ``STATUS`` showing it, because
   the specification gives neither latency.
