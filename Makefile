@@ -15,7 +15,7 @@ flow_dir = build/flow/$(1)
 results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(filter rsv_top,$(1)),VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR))
 
 rtl_dirs = common $(if $(filter rsv_top,$(1)),slc sch top,$(patsubst rsv_%,%,$(1)))
 rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/config.mk constraints/$(1).sdc \
@@ -23,7 +23,7 @@ rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/conf
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff targets targets-bad-inputs scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff signoff-all targets targets-bad-inputs scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -59,40 +59,58 @@ synth: $(addprefix synth-,$(PARTITIONS))
 place: $(addprefix place-,$(PARTITIONS))
 top: place-rsv_top
 
-# Partition views for the top: the LEF abstract and a Liberty view a corner
-# (slow and fast for the flow, typical as well for sign-off), each corner in
-# an openroad session of its own. They are written from the partition's
-# newest database (3_place, 4_cts, 5_route or 6_final), or from the one that
-# VIEW_SOURCE names, and the partition's flow is run only when there is none.
+# Partition views: the LEF abstract and a Liberty view a corner (slow and
+# fast for the flow, typical as well for sign-off), each corner in an
+# openroad session of its own. The top's flow is built on views of the
+# partitions' clock-tree databases (4_cts), whose insertion delay is a real
+# tree's, so it can start before they are routed. Sign-off reads the views in
+# build/flow/views, written from the partitions' newest database (3_place,
+# 4_cts, 5_route or 6_final), or from the one that VIEW_SOURCE names;
+# make signoff names 6_final. A partition's flow is run only when the
+# database is missing.
 VIEW_DIR := build/flow/views
+FLOW_VIEW_DIR := build/flow/views_cts
+FLOW_VIEW_SOURCE ?= 4_cts
 VIEW_STAGES := 3_place 4_cts 5_route 6_final
-TOP_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(VIEW_DIR)/$(level),.lef _slow.lib _fast.lib _typical.lib))
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(FLOW_VIEW_DIR)/$(level),.lef _slow.lib _fast.lib _typical.lib))
 stage_target = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_route,route,$(subst 6_final,finish,$(1)))))
 newest_database = $(firstword $(shell ls -t $(foreach stage,$(VIEW_STAGES),$(call results,$(1))/$(stage).odb) 2>/dev/null))
 view_database = $(if $(VIEW_SOURCE),$(call results,$(1))/$(VIEW_SOURCE).odb,$(call newest_database,$(1)))
 view_prerequisite = $(or $(wildcard $(call view_database,$(1))),$(call stage_target,$(or $(VIEW_SOURCE),3_place))-$(1))
-write_view = RSV_VIEW_DATABASE=$(CURDIR)/$(or $(call view_database,$(1)),$(call results,$(1))/3_place.odb) \
-  RSV_VIEW_DIR=$(CURDIR)/$(VIEW_DIR) $(call orfs,$(1)) run CORNERS=$(2) \
+write_view = RSV_VIEW_DATABASE=$(CURDIR)/$(2) \
+  RSV_VIEW_DIR=$(CURDIR)/$(3) $(call orfs,$(1)) run CORNERS=$(4) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(2)
+  RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(4)
 
-# The stamp depends on its inputs rather than on FORCE. With FORCE, Make 4.4
+# The stamps depend on their inputs rather than on FORCE. With FORCE, Make 4.4
 # remade every view after the first that shared the stamp.
-$(VIEW_DIR)/%.md5: flow/common/views.tcl constraints/%.sdc
+$(VIEW_DIR)/%.md5 $(FLOW_VIEW_DIR)/%.md5: flow/common/views.tcl constraints/%.sdc
 	@mkdir -p $(@D)
 	@cat $^ | md5sum > $@.new
 	@if ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi
 
 .SECONDEXPANSION:
 $(VIEW_DIR)/%_slow.lib: $(VIEW_DIR)/%.md5 $$(call view_prerequisite,$$*)
-	$(call write_view,$*,slow)
+	$(call write_view,$*,$(or $(call view_database,$*),$(call results,$*)/3_place.odb),$(VIEW_DIR),slow)
 $(VIEW_DIR)/%_fast.lib: $(VIEW_DIR)/%.md5 $$(call view_prerequisite,$$*)
-	$(call write_view,$*,fast)
+	$(call write_view,$*,$(or $(call view_database,$*),$(call results,$*)/3_place.odb),$(VIEW_DIR),fast)
 $(VIEW_DIR)/%_typical.lib: $(VIEW_DIR)/%.md5 $$(call view_prerequisite,$$*)
-	$(call write_view,$*,typical)
+	$(call write_view,$*,$(or $(call view_database,$*),$(call results,$*)/3_place.odb),$(VIEW_DIR),typical)
+$(FLOW_VIEW_DIR)/%_slow.lib: $(FLOW_VIEW_DIR)/%.md5 $$(call results,$$*)/$(FLOW_VIEW_SOURCE).odb
+	$(call write_view,$*,$(call results,$*)/$(FLOW_VIEW_SOURCE).odb,$(FLOW_VIEW_DIR),slow)
+$(FLOW_VIEW_DIR)/%_fast.lib: $(FLOW_VIEW_DIR)/%.md5 $$(call results,$$*)/$(FLOW_VIEW_SOURCE).odb
+	$(call write_view,$*,$(call results,$*)/$(FLOW_VIEW_SOURCE).odb,$(FLOW_VIEW_DIR),fast)
+$(FLOW_VIEW_DIR)/%_typical.lib: $(FLOW_VIEW_DIR)/%.md5 $$(call results,$$*)/$(FLOW_VIEW_SOURCE).odb
+	$(call write_view,$*,$(call results,$*)/$(FLOW_VIEW_SOURCE).odb,$(FLOW_VIEW_DIR),typical)
+$(call results,rsv_slc)/$(FLOW_VIEW_SOURCE).odb:
+	$(MAKE) $(call stage_target,$(FLOW_VIEW_SOURCE))-rsv_slc
+$(call results,rsv_sch)/$(FLOW_VIEW_SOURCE).odb:
+	$(MAKE) $(call stage_target,$(FLOW_VIEW_SOURCE))-rsv_sch
 
 # The slow session writes the abstract as well.
 $(VIEW_DIR)/%.lef: $(VIEW_DIR)/%_slow.lib
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+$(FLOW_VIEW_DIR)/%.lef: $(FLOW_VIEW_DIR)/%_slow.lib
 	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 views-%: $(VIEW_DIR)/%.lef $(VIEW_DIR)/%_slow.lib $(VIEW_DIR)/%_fast.lib $(VIEW_DIR)/%_typical.lib ;
 views: $(addprefix views-,$(PARTITIONS))
@@ -130,9 +148,15 @@ early-synth-%: synth-%
 	signoff run signoff/$*.toml --early $(call results,$*)/1_2_yosys.v
 early: early-placed-rsv_slc early-synth-rsv_sch early-synth-rsv_top
 
+# make signoff builds every level to GDS, writes the partitions' views from
+# their routed databases, builds the top on them, and runs the sign-off
+# command and the project's own checks on the results.
 signoff-%: finish-%
 	signoff run signoff/$*.toml
-signoff: check-floorplan $(addprefix signoff-,$(LEVELS))
+signoff:
+	$(MAKE) VIEW_SOURCE=6_final signoff-all
+signoff-all: check-floorplan $(addprefix signoff-,$(LEVELS)) targets scan fourstate flat-timing \
+  targets-bad-inputs scan-bad-input fourstate-bad-input flat-timing-bad-input
 
 # the targets that sign-off does not measure, on each level's final database
 targets-%: finish-%

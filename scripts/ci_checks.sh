@@ -6,6 +6,10 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 export NUM_CORES=4
 export PLACED=3_3_place_gp
+# The top's synthesis reads the partitions' views. CI writes them from the
+# placed partitions, since the clock-tree databases that the top's own flow
+# uses take longer than CI allows.
+export FLOW_VIEW_SOURCE=3_place
 mkdir -p build/ci
 log=build/ci
 passed=0

@@ -63,3 +63,7 @@ export SETUP_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/rsv_slc/detail_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/common/net_names.tcl

@@ -9,8 +9,9 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 export TOP_FLOW_DIR PROJECT_ROOT
 
-# partition views, written by the project's Makefile (views-rsv_slc, views-rsv_sch)
-VIEW_DIR ?= $(PROJECT_ROOT)/build/flow/views
+# partition views of the partitions' clock-tree databases, written by the
+# project's Makefile
+VIEW_DIR ?= $(PROJECT_ROOT)/build/flow/views_cts
 export ADDITIONAL_LEFS = $(VIEW_DIR)/rsv_slc.lef $(VIEW_DIR)/rsv_sch.lef
 export ADDITIONAL_LIBS = $(VIEW_DIR)/rsv_slc_slow.lib $(VIEW_DIR)/rsv_sch_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
@@ -84,3 +85,8 @@ export SETUP_SLACK_MARGIN = 15
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+
+# global routing
+# A few overflowed edges at the slices' west edges are left to the detailed
+# router rather than stopping the flow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

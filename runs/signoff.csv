@@ -1,0 +1,16 @@
+name,figure,value
+rsv_sch,bench_cycles,6450
+rsv_sch,bench_sectors_per_cycle_4x,1
+rsv_sch,bench_sectors_per_cycle_8x,0.5006
+rsv_sch,cell_area_um2,3836.44
+rsv_sch,core_area_um2,6612.67
+rsv_sch,die_area_um2,7071.88
+rsv_sch,excepted_endpoints,0
+rsv_sch,exceptions,2
+rsv_sch,hold_slack_ns,0.002602
+rsv_sch,period_ns,0.943
+rsv_sch,power_mw,11.822
+rsv_sch,setup_slack_ns,0.011146
+rsv_sch,synth_cells,23360
+rsv_sch,timed_endpoints,18102
+rsv_sch,wire_length_um,131674
