@@ -130,6 +130,78 @@ the figure.
      - 692 (strip), 1,437 (die)
      - -
      - 70%, 173,955 cells in all (estimate)
+   * - ``route-top-early``
+     - ``rsv_top``
+     - global route (stopped)
+     - -3,746
+     - -
+     - -4,121
+     - 6,347 after 10 passes
+     - -
+     - placed views, 30 um strip, no insertion delay
+   * - ``cts-sch-2``
+     - ``rsv_sch``
+     - clock tree
+     - -56.2
+     - -746
+     - 9.9
+     - -
+     - -
+     - rst_port_n to wr_valid, req_ready into the queues
+   * - ``route-sch-2``
+     - ``rsv_sch``
+     - GDS
+     - +11.6
+     - 0
+     - 0 violations
+     - 0
+     - 0 (router)
+     - flow's own extraction; 58.0%
+   * - ``signoff-sch-2``
+     - ``rsv_sch``
+     - sign-off run on ``route-sch-2``
+     - +11.1
+     - 0
+     - +2.6
+     - 0
+     - 0 judged
+     - every check passes; only the stale pending rows failed
+   * - ``cts-slc-4``
+     - ``rsv_slc``
+     - clock tree
+     - +26.4
+     - 0
+     - +9.3
+     - -
+     - -
+     - 9,355 hold buffers (+10.2% area)
+   * - ``route-slc-2``
+     - ``rsv_slc``
+     - detailed route (stopped)
+     - -
+     - -
+     - -
+     - 0
+     - 706 after 9 iterations
+     - no planar access to the bank pins
+   * - ``place-top-2``
+     - ``rsv_top``
+     - placement on 4_cts views
+     - -13.0
+     - -13
+     - -
+     - -
+     - -
+     - 40 um strip, die 253.584 x 375.84 um
+   * - ``cts-top-1``
+     - ``rsv_top``
+     - clock tree
+     - -27.1
+     - -
+     - -114.5
+     - -
+     - -
+     - decoder into the response queue; hold on the top's scan paths
 
 Records
 -------
@@ -147,6 +219,10 @@ Records
 - ``top_outline_placement.rst``: top placements on outline views of the
   partitions.
 - ``top_placement.rst``: the top placed on the partitions' placed views.
+- ``top_route_early.rst``: the top's clock tree on placed views, and the
+  west strip's overflow that widened it to 40 um.
+- ``sch_fixes_after_signoff.rst``: the causes of SCH's four sign-off misses
+  and their fixes.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``.

@@ -24,3 +24,42 @@ Not yet done: a look at the access points and the M5 straps over the west
 bank in the database, and a trial with both banks in R0 or the macro grid's
 straps kept clear of the pin edges. Until the slice routes, it has no GDS
 and no timing views from a routed database.
+
+Cause and fix
+-------------
+
+The database showed the mirrored bank off the track pattern that the east
+bank had. Both banks now stand unrotated (R0), with their pins on their west
+edges, on a 0.432 um grid from the core's west edge, where sites, M3 and M5
+tracks all repeat. The floorplan check holds both pin edges to that grid and
+was seen to fail on the old database::
+
+    FAIL bank pins do not both face west: g_bank\[0\].u_bank.u_ram.u_ram has its pins on its east edge, g_bank\[1\].u_bank.u_ram.u_ram on its west edge
+
+The next run (``route-slc-2``, 8 threads) got past the first iteration
+without DRT-0255, but its violations fell only slowly::
+
+    [INFO DRT-0199]   Number of violations = 15115.
+    [INFO DRT-0199]   Number of violations = 2667.
+    [INFO DRT-0199]   Number of violations = 2026.
+    ...
+    [INFO DRT-0199]   Number of violations = 706.
+
+Of the 802 left after the fifth iteration, 696 named a bank's read-data
+nets, and nearly all lay on M5 and M4 along the two pin columns
+(``Lef58EolKeepOut``, short and spacing markers at x = 74.93 and 101.71 um).
+The pin-access step explained it::
+
+    #macroGenAp            = 1890
+    #macroValidPlanarAp    = 0
+    #macroValidViaAp       = 210
+
+The banks sit flush with the core's north edge, and that puts every M4 pin
+12 nm off the M4 tracks (centre at 51.240 um, tracks at 51.228 and 51.276),
+so no track ends on a pin and the router reaches each pin through a V4 via
+onto M5, where the column of 0.144 um-spaced pins crowds. With both banks
+moved down 12 nm, pin access found 210 planar access points and no via
+ones. ``flow/rsv_slc/detail_route.tcl`` now makes that move before detailed
+routing, and the run was started again from global routing's database
+(``route-slc-3``). The next floorplan should place the banks on the M4
+tracks in the first place.
