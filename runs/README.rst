@@ -166,6 +166,15 @@ the figure.
      - 0
      - 0 judged
      - every check passes; only the stale pending rows failed
+   * - ``signoff-sch-3``
+     - ``rsv_sch``
+     - sign-off run on ``route-sch-2``
+     - +11.1
+     - 0
+     - +2.6
+     - 0
+     - 0 judged
+     - SIGNOFF PASS; 58.7% by sign-off's count
    * - ``cts-slc-4``
      - ``rsv_slc``
      - clock tree
@@ -223,6 +232,7 @@ Records
   west strip's overflow that widened it to 40 um.
 - ``sch_fixes_after_signoff.rst``: the causes of SCH's four sign-off misses
   and their fixes.
+- ``sch_signoff_pass.rst``: SCH rebuilt, routed and signed off.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``.

@@ -81,16 +81,19 @@ stage. The scheduler's reset section says so.
 
    * - Item
      - ``signoff-sch-1``
-     - after the fixes
+     - ``signoff-sch-3``
    * - rtl
      - 472 registers differ
-     - to be measured on the next routed SCH
+     - passes
    * - gatesim
      - fails from 3 of 4 starts
-     - to be measured
+     - passes
    * - electrical
      - 148 ns slew on scan_en
-     - no slew miss at placement
+     - passes
+   * - slack, setup at SS
+     - -7.1 ps
+     - +11.1 ps
    * - four-state, one-cycle reset
      - wr_valid unknown
      - passes
