@@ -375,6 +375,51 @@ credits. ``IQ_DEPTH`` is therefore 4, and the design stands at about 143,000
 instances against the estimate of 113,000. These counts come from synthesis,
 before scan, tree and repair buffers; the placed counts are in the runs table.
 
+RTL freeze and die outline
+--------------------------
+
+The RTL of both partitions (``rtl/common``, ``rtl/slc``, ``rtl/sch``) is
+frozen as of commit ``283d9cb``. The first full pass called for the last
+changes: registered arrays as packed vectors so that the RTL comparison pairs
+registers by name, selects and assertion guards that Icarus reads, the
+credit spend masked until the candidate table has been reset, and SCH's two
+port paths (``runs/sch_fixes_after_signoff.rst``). A later change to these
+files needs a reason from a report, a review finding or a failing test, and
+goes into ``runs/`` with it.
+
+The top's RTL is not frozen yet. After its clock tree the command path from
+the ``cmd_*`` pins through the decoder into the response queue misses setup
+by 27 ps (``cts-top-1``). The fix is a register between the decoder and the
+response queue, and it changes when a response is queued, which the interface
+specification has to follow.
+
+The outline follows from the partitions' outlines and the channels:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 18 28
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+     - Utilization, final database
+   * - ``rsv_slc``
+     - 154.548
+     - 85.860
+     - 13,269
+     - SLC_UTILIZATION
+   * - ``rsv_sch``
+     - 40.608
+     - 174.150
+     - 7,072
+     - 58.0% (``route-sch-2``)
+   * - ``rsv_top``
+     - 253.584
+     - 375.840
+     - 95,307
+     - die 1.48 times as tall as wide
+
 .. include:: spec/slice.rst
 .. include:: spec/scheduler.rst
 .. include:: spec/top.rst

@@ -13,12 +13,12 @@ with no router violation in seven iterations::
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
 
-The first sign-off run of it (``signoff-sch-2``) stopped at netlist reading,
-because the scan-enable tree had named a buffer and its output net alike.
-The final report's hook now renames such nets (223 of them), and the final
-report and GDS were written again from the routed database. The next run
-passed every check and failed only on the four pending rows that no longer
-had anything under them. With the rows removed, the whole run
+A first sign-off attempt stopped at netlist reading, because the
+scan-enable tree had named a buffer and its output net alike. The final
+report's hook now renames such nets (223 of them), and the final report and
+GDS were written again from the routed database. The next run
+(``signoff-sch-2``) passed every check and failed only on the four pending
+rows that no longer had anything under them. With the rows removed, the whole run
 (``signoff-sch-3``, 3 threads, about 34 minutes) gave::
 
     SIGNOFF PASS rsv_sch: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
