@@ -202,6 +202,15 @@ the figure.
      - -
      - -
      - 40 um strip, die 253.584 x 375.84 um
+   * - ``route-top-1``
+     - ``rsv_top``
+     - global route (stopped)
+     - -27.1
+     - -
+     - -114.5
+     - 43 after 30 passes
+     - -
+     - incremental route after repair stopped on GRT-0116
    * - ``cts-top-1``
      - ``rsv_top``
      - clock tree
@@ -233,6 +242,8 @@ Records
 - ``sch_fixes_after_signoff.rst``: the causes of SCH's four sign-off misses
   and their fixes.
 - ``sch_signoff_pass.rst``: SCH rebuilt, routed and signed off.
+- ``top_route_strip.rst``: the top's clock tree on clock-tree views and its
+  global routing on the 40 um strip.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``.
