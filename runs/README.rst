@@ -202,15 +202,6 @@ the figure.
      - -
      - -
      - 40 um strip, die 253.584 x 375.84 um
-   * - ``route-top-1``
-     - ``rsv_top``
-     - global route (stopped)
-     - -27.1
-     - -
-     - -114.5
-     - 43 after 30 passes
-     - -
-     - incremental route after repair stopped on GRT-0116
    * - ``cts-top-1``
      - ``rsv_top``
      - clock tree
@@ -220,6 +211,15 @@ the figure.
      - -
      - -
      - decoder into the response queue; hold on the top's scan paths
+   * - ``route-top-1``
+     - ``rsv_top``
+     - global route (stopped)
+     - -27.1
+     - -
+     - -114.5
+     - 43 after 30 passes
+     - -
+     - incremental route after repair stopped on GRT-0116
 
 Records
 -------
