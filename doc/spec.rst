@@ -408,7 +408,7 @@ The outline follows from the partitions' outlines and the channels:
      - 154.548
      - 85.860
      - 13,269
-     - not measured yet; 57.1% after the clock tree (``cts-slc-4``)
+     - 57.4% (``route-slc-3``)
    * - ``rsv_sch``
      - 40.608
      - 174.150

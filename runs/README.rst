@@ -193,6 +193,15 @@ the figure.
      - 0
      - 706 after 9 iterations
      - no planar access to the bank pins
+   * - ``route-slc-3``
+     - ``rsv_slc``
+     - GDS
+     - +29.2
+     - 0
+     - 0 violations
+     - 0
+     - 0 (router)
+     - flow's own extraction; 57.4%, 45,015 cells
    * - ``place-top-2``
      - ``rsv_top``
      - placement on 4_cts views
@@ -246,4 +255,5 @@ Records
   global routing on the 40 um strip.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
-``rsv_slc_placed.png`` and ``rsv_sch_placed.png``.
+``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
+partitions ``rsv_slc_routed.png`` and ``rsv_sch_routed.png``.

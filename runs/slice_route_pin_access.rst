@@ -63,3 +63,29 @@ ones. ``flow/rsv_slc/detail_route.tcl`` now makes that move before detailed
 routing, and the run was started again from global routing's database
 (``route-slc-3``). The next floorplan should place the banks on the M4
 tracks in the first place.
+
+``route-slc-3`` started detailed routing from the same global route with
+the banks on the tracks, and converged::
+
+    [INFO DRT-0199]   Number of violations = 14367.
+    [INFO DRT-0199]   Number of violations = 1699.
+    [INFO DRT-0199]   Number of violations = 1074.
+    [INFO DRT-0199]   Number of violations = 23.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing took 98 minutes at 8 threads, on a machine shared with
+SCH's sign-off, the top's runs and CI. Fill, the final report and GDS
+followed. The flow's final report, with its own extraction at the slow
+corner, gives::
+
+    tns max 0.00
+    wns max 0.00
+    worst slack max 29.19
+    setup violation count 0
+    hold violation count 0
+
+The routed slice holds 45,015 cells (fill, decap and taps aside), 57.4% of
+its core against the plan's 52%, 5.4% of them SLVT. The picture is
+``rsv_slc_routed.png``. Not run on it before this revision was committed:
+sign-off, the partition's views from the routed database, the scan shift and
+the flat timing.
