@@ -86,6 +86,8 @@ corner, gives::
 
 The routed slice holds 45,015 cells (fill, decap and taps aside), 57.4% of
 its core against the plan's 52%, 5.4% of them SLVT. The picture is
-``rsv_slc_routed.png``. Not run on it before this revision was committed:
-sign-off, the partition's views from the routed database, the scan shift and
-the flat timing.
+``rsv_slc_routed.png``. The scan shift ran through all nine chains of
+its final netlist (935 to 936 flops each, no mismatch, ``make
+scan-rsv_slc``). Not run on it before this revision was committed:
+sign-off, the partition's views from the routed database and the flat
+timing.
