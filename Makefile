@@ -62,15 +62,17 @@ top: place-rsv_top
 # Partition views: the LEF abstract and a Liberty view a corner (slow and
 # fast for the flow, typical as well for sign-off), each corner in an
 # openroad session of its own. The top's flow is built on views of the
-# partitions' clock-tree databases (4_cts), whose insertion delay is a real
-# tree's, so it can start before they are routed. Sign-off reads the views in
+# partitions' routed databases (6_final) in build/flow/views_6_final, since
+# views of their clock-tree databases gave the top a partition latency that
+# the routed partition no longer has; FLOW_VIEW_SOURCE names another stage
+# (CI builds the top on 3_place). Sign-off reads the views in
 # build/flow/views, written from the partitions' newest database (3_place,
 # 4_cts, 5_route or 6_final), or from the one that VIEW_SOURCE names;
 # make signoff names 6_final. A partition's flow is run only when the
 # database is missing.
 VIEW_DIR := build/flow/views
-FLOW_VIEW_DIR := build/flow/views_cts
-FLOW_VIEW_SOURCE ?= 4_cts
+FLOW_VIEW_SOURCE ?= 6_final
+FLOW_VIEW_DIR := build/flow/views_$(FLOW_VIEW_SOURCE)
 VIEW_STAGES := 3_place 4_cts 5_route 6_final
 TOP_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(FLOW_VIEW_DIR)/$(level),.lef _slow.lib _fast.lib _typical.lib))
 stage_target = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_route,route,$(subst 6_final,finish,$(1)))))

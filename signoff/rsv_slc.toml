@@ -62,3 +62,11 @@ load_ff = 10.0
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
+
+# Each port's 16-bit tag reaches every slice whole. The slice bits were
+# decoded into ret_valid by the top, and bit 15 is a spare that SCH always
+# sends as zero.
+[[allow]]
+what = "unread_input"
+names = ["ret_tag[0]", "ret_tag[1]", "ret_tag[15]", "ret_tag[16]", "ret_tag[17]", "ret_tag[31]", "ret_tag[32]", "ret_tag[33]", "ret_tag[47]", "ret_tag[48]", "ret_tag[49]", "ret_tag[63]"]
+reason = "the tag's slice bits are decoded by the top into ret_valid, and bit 15 of each tag is a spare sent as zero"

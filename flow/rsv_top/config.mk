@@ -9,9 +9,9 @@ PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 export FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
 export TOP_FLOW_DIR PROJECT_ROOT
 
-# partition views of the partitions' clock-tree databases, written by the
-# project's Makefile
-VIEW_DIR ?= $(PROJECT_ROOT)/build/flow/views_cts
+# views of the partitions' routed databases, written by the project's
+# Makefile, which passes VIEW_DIR
+VIEW_DIR ?= $(PROJECT_ROOT)/build/flow/views_6_final
 export ADDITIONAL_LEFS = $(VIEW_DIR)/rsv_slc.lef $(VIEW_DIR)/rsv_sch.lef
 export ADDITIONAL_LIBS = $(VIEW_DIR)/rsv_slc_slow.lib $(VIEW_DIR)/rsv_sch_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(ADDITIONAL_LIBS)
@@ -88,5 +88,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 
 # global routing
 # A few overflowed edges at the slices' west edges are left to the detailed
-# router rather than stopping the flow.
+# router rather than stopping the flow, in the incremental routes after
+# repair as well (global_route.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
