@@ -161,13 +161,26 @@ Responses
      - register value for ``READ``, the job's sector count for ``RESOLVE``
        with status 0, and 0 otherwise
 
-Responses leave in the order in which their causes happen: a ``READ`` or an
-error is answered after the packet is taken, and a job is answered after its
+Responses leave in the order in which their causes happen. A ``READ`` or an
+error is answered after its packet is taken, and a job is answered after its
 last sector has left the write port. A ``READ`` that follows a ``RESOLVE``
-can therefore be answered first, and the tag tells them apart. The decoder
-holds at most two unsent responses, and while it holds two, ``cmd_ready`` is
-low. A job whose response finds the queue full keeps its job place, and counts
-as running, until its response is queued.
+can therefore be answered first, and the tag tells them apart. A packet taken
+at the edge where a job's last write leaves may be answered before or after
+that job.
+
+The answer to a packet is formed at the edge where the packet is taken, so a
+``READ`` returns the register's value at that edge, and ``STATUS`` shows the
+jobs as they are then. The answer enters the response queue one cycle later.
+For a packet taken at edge ``t``, the response can therefore be taken at edge
+``t + 2`` at the earliest.
+
+The decoder holds at most two unsent responses, counting an answer that has
+been formed and not yet queued. A job's response that would make a third
+waits, and the job keeps its job place, and counts as running, until its
+response is queued. ``cmd_ready`` is low while two responses are held, and
+while a job's response waits. For example, a stream of ``READ`` packets with
+``rsp_ready`` always high is taken in two cycles of every three, because each
+answer is held for two cycles.
 
 Registers
 ---------

@@ -388,10 +388,11 @@ files needs a reason from a report, a review finding or a failing test, and
 goes into ``runs/`` with it.
 
 The top's RTL is not frozen yet. After its clock tree the command path from
-the ``cmd_*`` pins through the decoder into the response queue misses setup
-by 27 ps (``cts-top-1``). The fix is a register between the decoder and the
-response queue, and it changes when a response is queued, which the interface
-specification has to follow.
+the ``cmd_*`` pins through the decoder into the response queue missed setup
+by 27 ps (``cts-top-1``). The decoder now registers a packet's answer in a
+one-entry stage and queues it one cycle later, so the opcode decode no longer
+reaches the response queue or the active job's clock gate. The interface
+specification gives the new response timing.
 
 The outline follows from the partitions' outlines and the channels:
 

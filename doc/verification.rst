@@ -177,6 +177,12 @@ as follows:
    * - Answers possibly held
      - Every unsent answer whose cause has happened.
 
+An answer that the decoder has formed and not yet queued is among the
+answers surely held, since its packet was taken at an earlier edge, so the
+counts need no change for the response stage. While a job's answer waits,
+``cmd_ready`` is low. The possible answers count is then at two or more,
+because the job's answer and at least one held answer are due.
+
 A packet that is offered and not taken is an error unless one of the two
 possible counts is at two. For example, with job A running, job B queued
 and the response port idle, a ``WRITE`` may wait until 16 cycles after A's

@@ -1,10 +1,12 @@
 // Command decoder: packet parser, shadow registers, job places and response queue
 //
 // Every packet is decoded in the cycle it is taken. WRITE updates a shadow
-// register, READ and every error are answered at once, and a RESOLVE that
-// passes the job checks copies the shadow registers into the queued job place.
-// The active job ends when its response enters the response queue, and the
-// queued job becomes active at that same edge, or at once if none is active.
+// register, and a RESOLVE that passes the job checks copies the shadow
+// registers into the queued job place. The answer to a READ or an error is
+// formed at once and enters the response queue one cycle later, from a stage
+// register. The active job ends when its response enters the response queue,
+// and the queued job becomes active at that same edge, or at once if none is
+// active.
 module rsv_top_decoder
   import rsv_pkg::*;
 (
@@ -303,10 +305,23 @@ module rsv_top_decoder
   assign job_count = done_pending_q ? done_sectors_q : job_sectors;
   assign job_response = {job_count, active_job_q.tag, STATUS_DONE, OP_RESOLVE};
 
+  // packet response stage
+  // The answer is registered here and queued in the next cycle, so that the
+  // opcode decode stays out of the queue control and the active job's gate.
+  logic        stage_valid_q;
+  logic [63:0] stage_response_q;
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      stage_response_q <= packet_response;
+    end
+  end
+
   // response queue
-  // A job response that finds no room waits in its job place, and the job
-  // stays active until it is queued. That happens only when the queue is
-  // full, so cmd_ready needs only the queue's own count.
+  // A job yields to a packet taken in the same cycle, so queue and stage never
+  // hold more than two answers, and a staged answer never passes a job that
+  // already waits. A waiting job holds cmd_ready low, so after its first cycle
+  // it waits only while rsp_ready holds the port.
   logic [1:0]  rsp_count_q;
   logic [63:0] rsp_head_q;
   logic [63:0] rsp_tail_q;
@@ -314,30 +329,38 @@ module rsv_top_decoder
   logic        pop;
   logic        push_packet;
   logic        push_job;
+  logic        job_room;
   logic [1:0]  kept;
   logic [1:0]  rsp_count_next;
+  logic        stage_valid_next;
   logic        done_pending_next;
+  logic [2:0]  held_next;
   logic [63:0] first_response;
 
   assign rsp_valid = port_enable && rsp_count_q != 2'd0;
   assign rsp_data = rsp_head_q;
   assign pop = rsp_valid && rsp_ready;
-  assign push_packet = taken && packet_responds;
   assign kept = rsp_count_q - {1'b0, pop};
-  assign push_job = job_waiting && (kept == 2'd0 || (kept == 2'd1 && !push_packet));
+  assign job_room = kept == 2'd0 ? !(stage_valid_q && taken) : kept == 2'd1 && !stage_valid_q && !taken;
+  assign push_job = job_waiting && job_room;
   assign job_end = push_job;
+  assign push_packet = stage_valid_q && (push_job || !done_pending_q);
   assign rsp_count_next = kept + {1'b0, push_job} + {1'b0, push_packet};
+  assign stage_valid_next = (taken && packet_responds) || (stage_valid_q && !push_packet);
   assign done_pending_next = job_waiting && !push_job;
-  assign first_response = push_job ? job_response : packet_response;
+  assign held_next = {1'b0, rsp_count_next} + {2'b0, stage_valid_next} + {2'b0, done_pending_next};
+  assign first_response = push_job ? job_response : stage_response_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_count_q <= '0;
+      stage_valid_q <= 1'b0;
       ready_all_q <= 1'b0;
       done_pending_q <= 1'b0;
     end else begin
       rsp_count_q <= rsp_count_next;
-      ready_all_q <= rst_pin_n && rsp_count_next != 2'd2 && !(active_next && queued_next);
+      stage_valid_q <= stage_valid_next;
+      ready_all_q <= rst_pin_n && held_next < 3'd2 && !(active_next && queued_next);
       done_pending_q <= done_pending_next;
     end
   end
@@ -354,7 +377,7 @@ module rsv_top_decoder
         rsp_head_q <= first_response;
       end
       if (push_job && push_packet) begin
-        rsp_tail_q <= packet_response;
+        rsp_tail_q <= stage_response_q;
       end
     end else if (kept == 2'd1) begin
       if (pop) begin
@@ -378,6 +401,15 @@ module rsv_top_decoder
 `ifndef RSV_NO_ASSERTIONS
   resolve_has_place: assert property (@(posedge clk) disable iff (!rst_n)
     enqueue |-> !(queued_q && active_q));
+`endif
+`ifndef RSV_NO_ASSERTIONS
+  response_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, kept} + {2'b0, push_job} + {2'b0, push_packet} <= 3'd2);
+`endif
+`ifndef RSV_NO_ASSERTIONS
+  response_stage_counted: assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, rsp_count_q} + {2'b0, stage_valid_q} <= 3'd2
+    && (!ready_all_q || {1'b0, rsp_count_q} + {2'b0, stage_valid_q} + {2'b0, done_pending_q} <= 3'd1));
 `endif
 
 endmodule
