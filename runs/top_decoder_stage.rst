@@ -108,6 +108,8 @@ Runs
      - PASS, lines 100% (1,134), branches 100% (378)
    * - ``--only mutants``
      - PASS, 30 of 30 over all modules, 18 of 20 in control logic
+   * - ``--only mutants --seed 2``
+     - PASS, 27 of 30 over all modules, 20 of 20 in control logic
    * - ``make fourstate``
      - PASS, 63 control outputs known for 400 cycles, resets of 4 and 1
        cycles
@@ -115,12 +117,16 @@ Runs
      - PASS, the check fails on ``rsp_valid`` with the queue count's reset
        removed
 
-The draw changed with the decoder's text. None of its mutants fell in the
-new queue control, and all three in the decoder were caught. The two
-survivors are outside it. Mutant 92 is the drain's fill strobe reset
-that the verification document explains under "Top-level survivors". Mutant 93 holds the fill enable of entry
-13 of the write pick at 1 for its region field, so that field loads every
-cycle. It was not diagnosed here.
+The first draw changed with the decoder's text. None of its mutants fell in
+the new queue control, and all three in the decoder were caught. A second
+draw (seed 2) put seven mutants in the decoder, among them ``job_room``
+stuck at 0 and the ``held_next`` compare of ``ready_all_q`` inverted, and
+caught all seven. Its three survivors lie in the slices (13, 15 and 30) and
+were not diagnosed here. The first draw's two survivors are outside the
+decoder as well. Mutant 92 is the drain's fill strobe reset that the
+verification document explains under "Top-level survivors". Mutant 93 holds
+the fill enable of entry 13 of the write pick at 1 for its region field, so
+that field loads every cycle. It was not diagnosed here.
 
 Not run: the layout flow of the top, gate-level runs and every check after
 synthesis. The testbench has no directed test of a packet taken one edge
