@@ -229,6 +229,24 @@ the figure.
      - 43 after 30 passes
      - -
      - incremental route after repair stopped on GRT-0116
+   * - ``signoff-slc-1``
+     - ``rsv_slc``
+     - sign-off (failed)
+     - +21.5
+     - 0
+     - +3.9
+     - -
+     - 0
+     - twelve unread tag inputs not yet listed
+   * - ``signoff-slc-2``
+     - ``rsv_slc``
+     - sign-off, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +3.9
+     - -
+     - 0
+     - 57.9% (sign-off's count), IR drop 0.70%
 
 Records
 -------
@@ -253,6 +271,9 @@ Records
 - ``sch_signoff_pass.rst``: SCH rebuilt, routed and signed off.
 - ``top_route_strip.rst``: the top's clock tree on clock-tree views and its
   global routing on the 40 um strip.
+- ``slice_signoff.rst``: the slice's two sign-off runs and its figures.
+- ``top_decoder_stage.rst``: the decoder's response stage, which takes the
+  command pins' decode out of the response queue's control.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed

@@ -14,3 +14,18 @@ rsv_sch,setup_slack_ns,0.011146
 rsv_sch,synth_cells,23360
 rsv_sch,timed_endpoints,18102
 rsv_sch,wire_length_um,131674
+rsv_slc,bench_cycles,6450
+rsv_slc,bench_sectors_per_cycle_4x,1
+rsv_slc,bench_sectors_per_cycle_8x,0.5006
+rsv_slc,cell_area_um2,6762.06
+rsv_slc,core_area_um2,12754.9
+rsv_slc,die_area_um2,13269.5
+rsv_slc,excepted_endpoints,0
+rsv_slc,exceptions,2
+rsv_slc,hold_slack_ns,0.003907
+rsv_slc,period_ns,0.943
+rsv_slc,power_mw,35.0558
+rsv_slc,setup_slack_ns,0.021481
+rsv_slc,synth_cells,32471
+rsv_slc,timed_endpoints,34890
+rsv_slc,wire_length_um,243190
