@@ -82,6 +82,14 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
+# The tree's long branches across the die are buffered every 40 um, since
+# unbuffered runs carried delay that the tree builder did not see (a free
+# leaf 156 ps after its parent in route-top-2).
+export CTS_BUF_DISTANCE = 40
+# The L2 landing flops sit on gated branches that arrive well after the mean
+# arrival that the port budgets count from, so nearly every return input
+# needs hold delay (3,700 endpoints in route-top-2), beyond the cap of 35%.
+export RSV_HOLD_BUFFER_PERCENT = 60
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
@@ -91,4 +99,8 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 # router rather than stopping the flow, in the incremental routes after
 # repair as well (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# Repair after global routing is skipped at the top: with the present tree
+# its hold pass gained about 10 ps of total slack a second against
+# -178,000 ps (route-top-2), which would take hours.
+export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
