@@ -387,12 +387,16 @@ port paths (``runs/sch_fixes_after_signoff.rst``). A later change to these
 files needs a reason from a report, a review finding or a failing test, and
 goes into ``runs/`` with it.
 
-The top's RTL is not frozen yet. After its clock tree the command path from
-the ``cmd_*`` pins through the decoder into the response queue missed setup
-by 27 ps (``cts-top-1``). The decoder now registers a packet's answer in a
-one-entry stage and queues it one cycle later, so the opcode decode no longer
-reaches the response queue or the active job's clock gate. The interface
-specification gives the new response timing.
+The top's RTL (``rtl/top``) is frozen as of commit ``125e89b``. Its last
+change came from the command path, which missed setup from the ``cmd_*``
+pins through the decoder into the response queue, by 27 ps after the clock
+tree of ``cts-top-1`` and by 36 to 58 ps in ``route-top-2``. The decoder now
+registers a packet's answer in a one-entry stage and queues it one cycle
+later, so the opcode decode no longer reaches the response queue or the
+active job's clock gate (``runs/top_decoder_stage.rst``). After the clock
+tree of ``cts-top-3`` no decoder path missed setup. The interface
+specification gives the new response timing. The same rule as for the
+partitions applies to later changes.
 
 The outline follows from the partitions' outlines and the channels:
 

@@ -99,8 +99,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
 # router rather than stopping the flow, in the incremental routes after
 # repair as well (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# Repair after global routing is skipped at the top: with the present tree
-# its hold pass gained about 10 ps of total slack a second against
-# -178,000 ps (route-top-2), which would take hours.
+# The flow's repair after global routing is skipped at the top: with the
+# present tree its hold pass gained about 10 ps of total slack a second
+# against -178,000 ps (route-top-2), which would take hours. The top's own
+# step repairs design rules and setup only.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
