@@ -1,6 +1,9 @@
 # Chirchiq-RSV top level (rsv_top)
 include = "signoff/rsv_top.limits.toml"
 design = "design.json"
+# The top reads four slices and SCH flat, so every tool gets three times its
+# time-out.
+patience = 3
 
 [files]
 synth = "build/flow/rsv_top/results/asap7/rsv_top/base/1_2_yosys.v"

@@ -91,8 +91,12 @@ export CTS_BUF_DISTANCE = 40
 # needs hold delay (3,700 endpoints in route-top-2), beyond the cap of 35%.
 export RSV_HOLD_BUFFER_PERCENT = 60
 
-# final report
+# final report and GDS, with the partitions' own GDS merged in; the bank
+# macro inside the slice has no layout in the kit
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/rsv_slc/results/asap7/rsv_slc/base/6_final.gds \
+                        $(PROJECT_ROOT)/build/flow/rsv_sch/results/asap7/rsv_sch/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # global routing
 # A few overflowed edges at the slices' west edges are left to the detailed
