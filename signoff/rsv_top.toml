@@ -120,3 +120,24 @@ sources.VSS = [
   ["M9", 187.5, 279.5], ["M9", 187.5, 287.5], ["M9", 187.5, 295.5],
   ["M9", 187.5, 329.5], ["M9", 187.5, 337.5], ["M9", 187.5, 345.5],
 ]
+
+# The status field is eight bits wide, and its values (0 done, 1 rejected,
+# 2 unknown) use bits 8 and 9 only.
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[10]", "rsp_data[11]", "rsp_data[12]", "rsp_data[13]", "rsp_data[14]", "rsp_data[15]"]
+reason = "the response's status values 0 to 2 leave bits 15 to 10 of its eight-bit field at zero"
+
+# Bits 63 to 32 and 127 to 96 of a command packet are reserved in every
+# opcode and never read.
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]", "cmd_data[60]", "cmd_data[61]", "cmd_data[62]", "cmd_data[63]", "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "bits 63 to 32 and 127 to 96 of a command packet are reserved and not read by any opcode"
+
+# SCH ties these outputs inside its layout, so its timing view gives them a
+# constant and no clock, and the top sees them as unclocked sources.
+[[crossing]]
+scheme = "static"
+from = ["u_sch.wr_strb", "u_sch.rgn_count"]
+reason = "SCH ties wr_strb to all ones and bits 0, 6, 12 and 18 of rgn_count to zero (a slice's sector count is even), so they never change"
