@@ -543,6 +543,10 @@ Not covered
   and its alpha rule need a model change that goes with the revision.
 - Scan ports are held at 0 in the bench. Scan shift is simulated by its own
   check (above).
+- The flat-timing script's wait for its sessions is suspect. On the routed
+  top (``route-top-3``) it reported the shift run at FF as stopped early,
+  although that session had written its completion mark a second before
+  the summary. The check then fails, so the fault errs on the safe side.
 - The bench allows 16 cycles from a job's last write to its answer being
   queued, and from a change of job state to ``STATUS`` showing it, because
   the specification gives neither latency.

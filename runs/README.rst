@@ -247,6 +247,42 @@ the figure.
      - -
      - 0
      - 57.9% (sign-off's count), IR drop 0.70%
+   * - ``route-top-2``
+     - ``rsv_top``
+     - global route (stopped)
+     - -36.0
+     - -
+     - -91.0
+     - 0
+     - -
+     - routed partition views; hold repair at global routing stopped
+   * - ``cts-top-3``
+     - ``rsv_top``
+     - clock tree (failed)
+     - -55.5
+     - -56.5
+     - -68.5
+     - -
+     - -
+     - decoder stage; RSZ-0060 after 9,720 hold buffers
+   * - ``route-top-3``
+     - ``rsv_top``
+     - GDS
+     - -126.0
+     - -
+     - -136.4
+     - 0
+     - 0
+     - 31,618 cells, 11,757 hold buffers; figures at global routing
+   * - ``signoff-top-1``
+     - ``rsv_top``
+     - sign-off (failed)
+     - -54.7
+     - -3,041
+     - -122.9
+     - -
+     - -
+     - slack, clocks, electrical, IR drop; structure and crossings listed since
 
 Records
 -------
@@ -274,7 +310,12 @@ Records
 - ``slice_signoff.rst``: the slice's two sign-off runs and its figures.
 - ``top_decoder_stage.rst``: the decoder's response stage, which takes the
   command pins' decode out of the response queue's control.
+- ``top_clock_tree.rst``: the top on routed partition views, and the clock
+  tree's spread that sets its hold and skew.
+- ``top_route.rst``: the top routed to GDS, its first sign-off run and the
+  own checks on it.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
-partitions ``rsv_slc_routed.png`` and ``rsv_sch_routed.png``.
+partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
+``rsv_top_routed.png``.
