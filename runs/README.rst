@@ -281,8 +281,9 @@ the figure.
      - -3,041
      - -122.9
      - -
-     - -
-     - slack, clocks, electrical, IR drop; structure and crossings listed since
+     - 0
+     - slack, clocks, electrical, IR drop, RTL comparison, levels; structure
+       and crossings listed since
 
 Records
 -------

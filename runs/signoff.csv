@@ -29,3 +29,18 @@ rsv_slc,setup_slack_ns,0.021481
 rsv_slc,synth_cells,32471
 rsv_slc,timed_endpoints,34890
 rsv_slc,wire_length_um,243190
+rsv_top,bench_cycles,6450
+rsv_top,bench_sectors_per_cycle_4x,1
+rsv_top,bench_sectors_per_cycle_8x,0.5006
+rsv_top,cell_area_um2,3923.32
+rsv_top,core_area_um2,93952.1
+rsv_top,die_area_um2,95307
+rsv_top,excepted_endpoints,0
+rsv_top,exceptions,2
+rsv_top,hold_slack_ns,-0.122888
+rsv_top,period_ns,0.943
+rsv_top,power_mw,186.281
+rsv_top,setup_slack_ns,-0.054692
+rsv_top,synth_cells,15336
+rsv_top,timed_endpoints,25986
+rsv_top,wire_length_um,766345

@@ -26,7 +26,16 @@ allowed empty (as in the slice), the merge passed. The routed top is
 Sign-off
 --------
 
-``signoff-top-1`` (8 threads) ran every check, both modes. Structure and
+``signoff-top-1`` (8 threads, 64 minutes) ran every check, both modes, and
+ended with::
+
+    SIGNOFF FAIL rsv_top (not signed off): 21 passed; failed: rtl, structure, crossings, ir, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+LVS, equivalence, the bench on the netlist, gate-level simulation, mutants
+and coverage passed, and DRC found nothing on the 198 windows of 988 that
+sign-off drew. Levels failed because SCH's sign-off report predates the
+decoder change, which SCH's run also reads; SCH was run again for that
+(``signoff-sch-4``). Structure and
 crossings failed on items that are not faults of the layout: 64 reserved
 ``cmd_data`` bits that no opcode reads, six bits of the response's status
 field that its values never set, and SCH's tied outputs, which its timing
@@ -52,6 +61,9 @@ passes. The other misses stand in ``signoff/pending``:
      - 2.1 ns at the scan-enable tree's upper buffers, 98.3 fF on 4 outputs
    * - static IR drop
      - 3.77% on VDD, 15.1% on VSS, against 1.75%
+   * - RTL comparison
+     - 2,355 of 3,753 registers differ; 565 reset flops of the RTL without a
+       partner in the netlist, not yet diagnosed
 
 The setup, hold and clock misses follow from the tree described in
 ``top_clock_tree.rst``: the project's own clock check reads 394 ps of skew at
