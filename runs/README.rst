@@ -284,6 +284,15 @@ the figure.
      - 0
      - slack, clocks, electrical, IR drop, RTL comparison, levels; structure
        and crossings listed since
+   * - ``signoff-sch-4``
+     - ``rsv_sch``
+     - sign-off, SIGNOFF PASS
+     - +11.1
+     - 0
+     - +2.6
+     - -
+     - 0
+     - rerun on the same database after the decoder change
 
 Records
 -------

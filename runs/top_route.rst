@@ -34,8 +34,9 @@ ended with::
 LVS, equivalence, the bench on the netlist, gate-level simulation, mutants
 and coverage passed, and DRC found nothing on the 198 windows of 988 that
 sign-off drew. Levels failed because SCH's sign-off report predates the
-decoder change, which SCH's run also reads; SCH was run again for that
-(``signoff-sch-4``). Structure and
+decoder change, which SCH's run also reads. SCH was run again
+(``signoff-sch-4``, SIGNOFF PASS with the same figures), and ``--only
+levels`` on the top then passed. Structure and
 crossings failed on items that are not faults of the layout: 64 reserved
 ``cmd_data`` bits that no opcode reads, six bits of the response's status
 field that its values never set, and SCH's tied outputs, which its timing
