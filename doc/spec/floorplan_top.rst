@@ -345,7 +345,10 @@ cell has. In SCH these are ``wr_strb`` (all ones) and bits 0, 6, 12 and 18 of
 While the views come from placed partitions, with ideal clocks and wires
 estimated from placement, every top timing figure that rests on them is an
 estimate. The clock insertion delay of each partition enters the views only
-from its clock-tree database on.
+from its clock-tree database on. The top's own flow is built on views of the
+routed partitions (``6_final``), because views of the clock-tree databases
+gave it partition latencies that the routed partitions no longer have. CI
+builds the top on views of the placed partitions.
 
 Floorplan checks
 ~~~~~~~~~~~~~~~~
