@@ -74,6 +74,58 @@ proc rsv_fanout_tree {net_name leaf_master upper_master fanout upper_fanout} {
     set loads $next
     incr level
   }
+
+  # The upper buffers can lie across the whole level from the driver, so the
+  # tree gets a root at their centroid, fed through repeaters every
+  # `spacing` um on the straight line from the driver.
+  set spacing 50
+  set dbu [$block getDbUnitsPerMicron]
+  if {[llength $loads] > 1} {
+    set master [[ord::get_db] findMaster $upper_master]
+    set root [odb::dbInst_create $block $master "${stem}_root"]
+    set out [odb::dbNet_create $block "${stem}_root"]
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      lassign $load x y iterm
+      $iterm connect $out
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$root findITerm Y] connect $out
+    [$root findITerm A] connect $net
+    set root_x [expr {$sum_x / [llength $loads]}]
+    set root_y [expr {$sum_y / [llength $loads]}]
+    $root setLocation [expr {$root_x - [$master getWidth] / 2}] [expr {$root_y - [$master getHeight] / 2}]
+    $root setPlacementStatus PLACED
+    incr buffers
+
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "NULL"} {
+      lassign [$driver getLocation] driver_x driver_y
+      set length [expr {abs($root_x - $driver_x) + abs($root_y - $driver_y)}]
+      set repeaters [expr {int($length / ($spacing * $dbu))}]
+      set sink [$root findITerm A]
+      for {set index $repeaters} {$index >= 1} {incr index -1} {
+        set repeater [odb::dbInst_create $block $master "${stem}_repeater$index"]
+        set feed [odb::dbNet_create $block "${stem}_repeater$index"]
+        $sink connect $feed
+        [$repeater findITerm Y] connect $feed
+        [$repeater findITerm A] connect $net
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        $repeater setLocation [expr {int($driver_x + ($root_x - $driver_x) * $fraction)}] \
+          [expr {int($driver_y + ($root_y - $driver_y) * $fraction)}]
+        $repeater setPlacementStatus PLACED
+        set sink [$repeater findITerm A]
+        incr buffers
+      }
+    }
+  }
   global_connect
   utl::info FLW 921 "fanout tree on $net_name: $buffers buffers in $level levels, [llength $loads] loads left on the driver"
 }

@@ -1,4 +1,7 @@
-# After the clock tree: port budgets against the built tree, then repair
+# After the clock tree: scan order by clock leaf, port budgets against the
+# built tree, then repair
+
+source $::env(FLOW_SCRIPTS)/common/scan_reorder.tcl
 
 # The port delays count from the mean clock arrival, which exists only now, so
 # the project's SDC is read again before any timing repair.
@@ -7,9 +10,8 @@ read_sdc $::env(RSV_SDC)
 estimate_parasitics -placement
 
 repair_timing_helper -setup
-# The slice's scan chains run between gated and free clock branches and its
-# bank inputs need about 50 ps of hold, which takes more buffers than the
-# default cap of 20% of the instances. A level may raise the cap further.
+# Hold repair may add up to 35% of the instances as buffers, or what the
+# level sets.
 set hold_buffer_percent 35
 if {[info exists ::env(RSV_HOLD_BUFFER_PERCENT)]} {
   set hold_buffer_percent $::env(RSV_HOLD_BUFFER_PERCENT)

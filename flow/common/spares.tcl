@@ -1,15 +1,14 @@
 # Spare cells
 
-# About 2% of the instances go into groups of gates and one scan flop, spread
-# on a grid over the core. Their inputs, and the flop's clock, are tied low
+# About 2% of the instances go into groups of gates and one scan flop, a few
+# groups next to the logic that a respin is expected to touch and the rest on
+# a grid over the core. Their inputs, and the flop's clock, are tied low
 # from a tie cell of their own. Gates are dont_touch so that repair leaves
 # them alone. Flops are not, because the tree builder stops on a dont_touch
 # flop. A metal-only change later joins a spare flop to the nearest clock
 # leaf and scan chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
-
 set group_cells {
   flop SDFHx1_ASAP7_75t_L
   nand_a NAND2x1_ASAP7_75t_L
@@ -32,11 +31,50 @@ foreach inst [$block getInsts] {
   }
 }
 set groups [expr {int(ceil($logic_cells * $::env(RSV_SPARE_PERCENT) / 100.0 / [dict size $group_cells]))}]
-
-# grid of group sites with the core's aspect ratio
+set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set columns [expr {max(1, round(sqrt($groups * double([$core dx]) / [$core dy])))}]
-set rows [expr {int(ceil(double($groups) / $columns))}]
+set sites {}
+
+# Groups near the logic that a respin is expected to touch, given as pairs of
+# an instance name pattern and a group count, ringed 6 um apart round the
+# centroid of the matching cells
+set offsets {{0 0} {6 0} {-6 0} {0 6} {0 -6} {6 6} {-6 -6} {6 -6} {-6 6} {12 0} {-12 0} {0 12} {0 -12}}
+if {[info exists ::env(RSV_SPARE_NEAR)]} {
+  foreach {pattern count} $::env(RSV_SPARE_NEAR) {
+    set sum_x 0
+    set sum_y 0
+    set matched 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr matched
+      }
+    }
+    if {$matched == 0} {
+      utl::error FLW 941 "spares: no cell matches $pattern"
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      lassign [lindex $offsets [expr {$index % [llength $offsets]}]] dx dy
+      set x [expr {min(max($sum_x / $matched + $dx * $dbu, [$core xMin]), [$core xMax] - 5 * $dbu)}]
+      set y [expr {min(max($sum_y / $matched + $dy * $dbu, [$core yMin]), [$core yMax] - 2 * $dbu)}]
+      lappend sites [list $x $y]
+    }
+    utl::info FLW 942 "spares: $count groups near $matched cells of $pattern"
+  }
+}
+
+# the rest on a grid with the core's aspect ratio
+set grid_groups [expr {max(0, $groups - [llength $sites])}]
+set columns [expr {max(1, round(sqrt($grid_groups * double([$core dx]) / [$core dy])))}]
+set rows [expr {max(1, int(ceil(double($grid_groups) / $columns)))}]
+for {set group 0} {$group < $grid_groups} {incr group} {
+  lappend sites [list [expr {[$core xMin] + int(([$core dx]) * (($group % $columns) + 0.5) / $columns)}] \
+    [expr {[$core yMin] + int(([$core dy]) * (($group / $columns) + 0.5) / $rows)}]]
+}
+set groups [llength $sites]
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -46,8 +84,7 @@ foreach inst [$block getInsts] {
 
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 for {set group 0} {$group < $groups} {incr group} {
-  set x [expr {[$core xMin] + int(([$core dx]) * (($group % $columns) + 0.5) / $columns)}]
-  set y [expr {[$core yMin] + int(([$core dy]) * (($group / $columns) + 0.5) / $rows)}]
+  lassign [lindex $sites $group] x y
   # A site that falls on a macro moves to just below it.
   foreach box $macros {
     if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {

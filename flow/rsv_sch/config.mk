@@ -41,7 +41,11 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/common/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/detail_place.tcl
 export RSV_SCAN_CHAINS = 8
-export RSV_SPARE_PERCENT = 2
+# Spares are counted against the final cell count, about a tenth above the
+# count at global placement. Some groups sit next to the pick unit, where
+# revision B adds the third-last channel check.
+export RSV_SPARE_PERCENT = 2.2
+export RSV_SPARE_NEAR = u_pick.* 6
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

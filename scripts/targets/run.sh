@@ -60,6 +60,7 @@ case $level in
     ;;
 esac
 DATABASE=$database run "$scripts/spares.tcl"
+DATABASE=$database run "$scripts/cell_counts.tcl"
 for corner in slow fast; do
   CORNER=$corner DATABASE=$database SDC=$SDC SPEF=${SPEF:-} VIEW_DIR=${VIEW_DIR:-build/flow/views} \
     run "$scripts/clock_tree.tcl"

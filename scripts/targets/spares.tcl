@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 require_env spares {DATABASE}
 
 # spares.tcl adds groups of gates, a scan flop and a tie cell, all named spare_*.
-# The pool goes in at 2% of the cells after global placement, and the clock
-# tree and repair add cells after that, so the final share runs a little
-# under. A quarter either way of 2% takes that in.
+# The pool goes in after global placement, sized so that it comes to about 2%
+# of the final cells once the clock tree and repair have added theirs. A
+# quarter either way of 2% takes in the spread.
 set share_range {1.5 2.5}
 set bands 4
 

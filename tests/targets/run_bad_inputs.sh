@@ -94,6 +94,10 @@ expect fail "SCH without spares" "scan flops" $scripts/spares.tcl DATABASE="$scr
 expect fail "SCH spares on the south row" "spares rsv_sch rows" $scripts/spares.tcl DATABASE="$scratch/spares_south.odb"
 expect fail "file that is not a database" "cannot read" $scripts/spares.tcl DATABASE="$scratch/garbage.odb"
 
+# cell counts
+expect pass "routed SCH" "cell_counts rsv_sch" $scripts/cell_counts.tcl DATABASE="$sch"
+expect fail "missing database" "cannot read" $scripts/cell_counts.tcl DATABASE="$scratch/none.odb"
+
 # clock tree report
 expect pass "routed SCH with SPEF" "insertion delay" $scripts/clock_tree.tcl CORNER=fast DATABASE="$sch" SDC="$sch_sdc" SPEF="$sch_spef"
 expect fail "placed SCH, no tree" "tree no buffers" $scripts/clock_tree.tcl CORNER=fast DATABASE="$sch_placed" SDC=constraints/rsv_sch.sdc
