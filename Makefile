@@ -197,3 +197,6 @@ fourstate-bad-input:
 # through global placement, early sign-off and the floorplan checks
 ci:
 	bash scripts/ci_checks.sh
+
+# hand-off views of both revisions, and the base-layer XOR
+include mk/handoff.mk

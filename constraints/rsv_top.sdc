@@ -34,7 +34,11 @@ if {$mode eq "func"} {
 }
 
 # boundary electricals
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off's timing views are written with RSV_TIMING_VIEW set, because
+# write_timing_model would fold the driving cell into every arc.
+if {![info exists ::env(RSV_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]

@@ -1,70 +1,383 @@
 Integration notes
 =================
 
-Chirchiq-RSV is delivered as one hard macro, ``rsv_top``, with the two
-partition masters ``rsv_slc`` and ``rsv_sch`` inside it. The die carries eight
-engines, one per group of four L2 slices. This note lists what the chip needs
-to know to place and connect one engine.
+Chirchiq-RSV is delivered as one hard macro, ``rsv_top``, a rectangle of
+253.584 by 375.84 um. It contains four placements of the slice partition
+``rsv_slc`` and one of the scheduler partition ``rsv_sch``, so the chip sees
+a single block with one clock, one reset and one pair of supplies. The die
+carries eight engines, one per group of four L2 slices, and each engine is
+placed and connected as described here. What the ports do is given in the
+interface specification.
 
-Clock and reset
----------------
+Figures marked *provisional* come from the first full pass of the flow (the
+partitions from ``route-slc-3`` and ``route-sch-2``, the top from
+``route-top-3``, and their sign-off runs). The closure runs rebuild every
+level, and may change the outline within the limits below, so these figures
+will be replaced when those runs land. The top does not yet pass sign-off,
+so its timing, clock and IR figures are misses, not guarantees.
 
-The engine has one clock, ``clk``, at 943 ps in functional mode and 10 ns in
-scan shift. It enters at the north edge.
+Hand-off views
+--------------
 
-``rst_n`` is synchronous and active low, and must be shared with the L2 port
-logic of the engine's four slices and with the fabric's write port. The
-engine drops every credit and every outstanding read when it is reset, so the
-L2 and the fabric must drop theirs at the same edge. A transfer that completes
-at the edge that first samples ``rst_n`` low may be lost. The exact cycles are
-given in the interface specification (Reset).
-
-The engine cannot be reset alone while its L2 slices and the fabric keep
-running: a return beat or a write credit for a request made before the reset
-would be counted against the new state.
-
-Pins and budgets
-----------------
+``make handoff`` writes the views of each level and revision under
+``build/handoff/REVISION/LEVEL/``, where ``REVISION`` is ``revA`` or
+``revB``. The chip needs the top's views. The partitions' views come along
+for flat timing of the block and for a later ECO.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - layout, the top with both partitions' layout merged in
+   * - ``LEVEL.lef``
+     - abstract: outline, pins and obstructions
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C) and FF, each written in a timing
+       session of its own
+   * - ``LEVEL.v``
+     - netlist after routing; the top's holds the partitions as instances
+   * - ``LEVEL.spef``
+     - parasitics of the level's own nets, from the flow's extraction
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the level's constraints in each mode, as the timer holds them on the
+       routed database
+   * - ``LEVEL_signoff.json``
+     - the sign-off report of the level, from a whole run on that GDS
+
+The SDC files give every port delay against a register clock pin near the
+mean clock arrival (``-reference_pin``), as the sign-off constraints define
+them, so they are only valid together with the netlist of the same level
+and revision.
+
+The reorder-bank SRAM (``fakeregfile_128x64``) comes from the kit as an
+abstract with a typical timing view and no layout. Its cell in the GDS is
+empty, so the chip's DRC and LVS must treat it as a black box until a real
+macro of the same footprint replaces it.
+
+Outline and pins
+----------------
+
+The edges below are those of orientation R0. Pins sit on three edges, and
+the south edge has none. Pin shapes are 0.024 um wide and reach
+0.084 um into the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 12 40
 
    * - Ports
      - Edge
-     - Input and output delay outside the engine
+     - Layer
+     - Pins
+     - Span along the edge (provisional)
+   * - ``l2_*`` (four L2 ports)
+     - west
+     - M4
+     - 1,308
+     - y = 45.4 to 329.5 um
+   * - ``wr_*`` (write port and credits)
+     - east
+     - M4
+     - 332
+     - y = 101.3 to 273.5 um, the height of ``u_sch``
+   * - ``clk``, ``rst_n``, ``cmd_*``, ``rsp_*``, ``scan_*``
+     - north
+     - M5
+     - 303
+     - x = 197.1 to 252.5 um, east of the slice column
+   * - ``VDD``, ``VSS``
+     - whole die
+     - M9
+     - 2
+     - vertical straps, 1.6 um wide, one pair every 10 um
+
+The edge and layer of every pin group are fixed by the floorplan. The exact
+pin positions come from the pin placer and can move in each run, so the chip
+should route to them from the abstract rather than from this table. ``clk``
+was at x = 242.9 um in ``route-top-3``.
+
+The closure runs keep the outline a rectangle of at most 95,310 um2, 1.4 to
+1.6 times as tall as it is wide, with the same pin edges and layers.
+
+Blockages and keep-outs
+-----------------------
+
+The engine uses every routing layer over its whole area. Signals run on M2
+to M7, the partitions stop at M6, and M7 to M9 carry the top's power grid,
+with M8 and M9 as full-die straps. The abstract therefore blocks M1 to M9
+and the Vt layers over the whole outline, and no chip route can cross the
+engine. Wires to the engine must arrive on the pin's own layer from outside
+the outline.
+
+Inside the macro the top keeps 1.08 um (four rows) between the die edge and
+its core, and 2 um of row halo around every partition, so the engine has no
+cell at its outline and chip cells may be placed up to it. The pin shapes
+lie on the outline, so the chip must leave routing room in front of the
+west, east and north edges on M4 and M5.
+
+Port timing
+-----------
+
+Every port is registered inside the engine next to its edge. The exceptions
+are the valid, ready and credit outputs (``cmd_ready``, ``rsp_valid``,
+``l2_n_req_valid``, ``l2_n_ret_credit`` and ``wr_valid``), which pass one AND
+gate with their edge's port enable after the flop, and ``wr_credit``, which
+goes from the pins straight into SCH. Port delays outside the engine are the
+specification's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Edge
+     - Outside, functional mode
+     - Outside, shift mode
    * - ``wr_*``
      - east
-     - 613 ps (65% of the period)
+     - 613 ps
+     - 4,000 ps
    * - ``l2_*``
      - west
      - 424 ps
-   * - ``cmd_*``, ``rsp_*``, ``clk``, ``rst_n``
+     - 4,000 ps
+   * - ``cmd_*``, ``rsp_*``, ``rst_n``
      - north
      - 377 ps
-   * - ``scan_*``
+     - 4,000 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out``
      - north
-     - 40% of the period in each mode
+     - 377 ps (40%)
+     - 4,000 ps (40%)
 
-Every port is registered inside the engine next to its edge, except the
-``cmd_ready``, ``rsp_valid``, ``l2_n_req_valid`` and ``l2_n_ret_credit``
-outputs, which pass one AND gate with the first reset stage after their flop.
-Delays are counted from the mean clock arrival at the engine's port
-registers.
+Input and output delays are maxima, and the minimum outside delay is 0 ps on
+every port. Inputs are driven by a ``BUFx4_ASAP7_75t_L`` and outputs see
+10 fF. The write port gets 65% of the period outside because the fabric's
+write crossbar spends most of the cycle on its own wire and arbitration.
 
-Test
-----
+Delays count from the mean clock arrival at the engine's registers, not
+from the ``clk`` pin. A chip register that drives or captures an engine port
+must therefore be clocked at about the engine's insertion delay after the
+edge at the engine's ``clk`` pin. For example, with the provisional figure
+below, the chip's flop that drives ``l2_0_ret_data`` at SS must see its
+clock about 687 ps after the engine's ``clk`` pin does, and its data must
+then reach the pin within 424 ps of that.
 
-Scan is full scan with 52 chains, ``scan_in[51:0]`` to ``scan_out[51:0]`` at
-the north edge, shifted at 100 MHz with ``scan_en`` high. Every clock gate is
-open while ``scan_en`` is high. Chains 0 to 35 run through the four slices
-(nine each, slice 0 first), chains 36 to 43 through the scheduler partition,
-and chains 44 to 51 through the top's own logic.
+Clock
+-----
+
+There is one clock, ``clk``, at 943 ps in functional mode and 10 ns in scan
+shift. Each partition has its own tree from its ``clk`` pin, and the top's
+tree drives those pins and the top's own registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure at SS (provisional)
+     - ``rsv_top``
+     - ``rsv_slc``
+     - ``rsv_sch``
+   * - mean insertion delay to the registers
+     - 687 ps (TT 546, FF 467)
+     - 291.6 ps
+     - 239.9 ps
+   * - skew at the port registers (limit 47.2 ps)
+     - 109.6 ps
+     - 32.2 ps
+     - 17.2 ps
+   * - run
+     - ``signoff-top-1``
+     - ``signoff-slc-2``
+     - ``signoff-sch-4``
+
+The top's tree spreads its arrivals over 394 ps at SS (453 to 848 ps,
+``make targets-rsv_top`` on ``route-top-3``), which is why its port-register
+skew misses the limit of 5% of the period. A tree built from the floorplan,
+with each partition's insertion delay balanced by the top's branch to it,
+replaces it in the closure runs. The top's Liberty view carries the tree's
+insertion delay as the model's clock latency, so chip timing with that view
+sees it without further constraints.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is sampled at every rising
+edge of ``clk`` and timed like the north data inputs (377 ps outside), so an
+asynchronous source needs a synchronizer on the chip side. The engine has no
+asynchronous reset, because the kit's scan flops have none.
+
+``rst_n`` must be shared with the L2 port logic of the engine's four L2
+slices and with the fabric's write port, which must drop their credits and
+outstanding beats at the same edge. The engine cannot be reset alone while
+they keep running, because a return beat or a write credit from before the
+reset would be counted against the new state.
+
+With ``A`` the first edge that samples ``rst_n`` low and ``E`` the first edge
+after it that samples it high, the engine behaves as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edge
+     - Behaviour
+   * - ``A``
+     - A transfer that completes at this edge may be lost.
+   * - ``A`` on
+     - ``cmd_ready``, ``rsp_valid``, ``l2_n_req_valid``, ``l2_n_ret_credit``
+       and ``wr_valid`` are low until after ``E``. Inputs are ignored.
+   * - ``E + 1`` on
+     - ``wr_credit`` pulses are counted, and a command is taken or held.
+   * - by ``E + 8``
+     - ``cmd_ready`` is high.
+
+A reset of a single cycle is enough. The interface specification (Reset)
+gives the full rules.
 
 Power
 -----
 
-The engine's supplies are ``VDD`` and ``VSS``, fed from the chip's bumps on M9.
-Its static IR-drop budget is 2.5% per rail, of which 1.75% is spent in the
-top's grid and 0.75% inside each partition. Each of the eight SRAMs is
-counted at 1.5 mW.
+The supplies are ``VDD`` and ``VSS``, 0.7 V nominal, with timing closed at
+0.63 V at SS. The supply pins are the M9 straps of the top's grid, fed
+through bumps 16 um across that sit on those straps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Rail
+     - Bump centres (um, from the macro's lower left corner)
+     - Count
+   * - VDD
+     - (12.5 + 50i, 12.5 + 50j), i = 0 to 4, j = 0 to 7
+     - 40
+   * - VSS
+     - (37.5 + 50i, 37.5 + 50j), i = 0 to 3, j = 0 to 6
+     - 28
+
+The specification allows 2.5% of static IR drop per rail inside the engine,
+counted from these bumps against 0.7 V. The drops of the levels add, so the
+budget is shared out as 0.75% inside each partition and 1.75% in the top's
+grid. The chip's package and bump drop comes on top of this and is the
+chip's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Share
+     - VDD (provisional)
+     - VSS (provisional)
+     - Run
+   * - ``rsv_slc``
+     - 0.75%
+     - 0.70%
+     - 0.55%
+     - ``signoff-slc-2``
+   * - ``rsv_sch``
+     - 0.75%
+     - 0.41%
+     - 0.40%
+     - ``signoff-sch-4``
+   * - ``rsv_top``
+     - 1.75%
+     - 3.77%
+     - 15.1%
+     - ``signoff-top-1``
+
+The top's VSS drop is worst at a clock buffer in the channel between
+``u_slc1`` and ``u_slc2``, and the closure runs rework the top's lower grid
+in the strip and channels. The engine drew 186.3 mW at TT on the testbench's
+sustained workload (``signoff-top-1``), of which each slice took 35.1 mW and
+SCH 11.8 mW.
+
+Scan
+----
+
+The engine has full scan on 52 chains, ``scan_in[51:0]`` to
+``scan_out[51:0]`` at the north edge. Shift runs at 100 MHz with ``scan_en``
+high, and every clock gate is open while it is. In functional mode
+``scan_en`` must be held low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Chains
+     - Level
+     - Order
+   * - 0 to 35
+     - the four slices, nine each
+     - ``u_slc0`` first
+   * - 36 to 43
+     - ``u_sch``
+     -
+   * - 44 to 51
+     - the top's own logic
+     -
+
+Chains hold 467 to 936 flops (provisional, ``route-top-3``), and a shift
+through every chain of the top with the partitions' netlists passes. The
+scan flops (``SDFH``) have only an inverted output, so each stage inverts
+the shifted bit, and the pattern tool must take each chain's polarity from
+the netlist. Spare flops are not on any chain in revision A.
+
+Revisions
+---------
+
+Revision A is the base layout. Revision B is a metal-only respin of it, with
+two functional changes. Both ship, and the hand-off holds both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - write channel spacing (SCH)
+     - writes to one channel at least three cycles apart
+     - at least four cycles apart, since a sector whose channel matches the
+       third-last issued one is also ineligible
+   * - RGB10A2 alpha (slice)
+     - the 2-bit alpha average rounds down
+     - rounds half up, at 4 and 8 samples
+   * - scan chains
+     - as above
+     - spare flops that the changes use join the nearest chain, so some
+       chains are longer
+   * - layout
+     - base
+     - devices and every layer through M1 unchanged, instances neither added
+       nor moved; only the partitions' metal above M1 and vias from V1 change,
+       and the top's own cells and wiring are those of revision A
+   * - outline, pins, abstract
+     - as above
+     - the same
+   * - timing views, SPEF, netlists
+     - base
+     - rewritten from the respun partitions
+
+A chip can take either revision without a change to its floorplan or its
+connection to the engine. Its timing must be checked again with the
+revision B views. The throughput targets and every sign-off limit are the
+same for both. The ATE patterns differ, because chains and logic differ. The
+base-layer XOR of the two top-level GDS, every layer through M1 compared flat
+by ``scripts/xor/base_xor.py``, must come back empty.
+
+Estimates
+---------
+
+The SRAM model has a typical view only. Its arcs carry a derate of 10% at
+every corner, and every figure that rests on it is an estimate: timing
+through the reorder banks, the slices' and the top's timing views, power and
+IR drop. The specification sets 1.5 mW per bank as the estimate for the IR
+analysis, while the power report of ``signoff-slc-2`` counts 14.7 mW for the
+two banks of a slice from the kit's typical model, so the power figures above
+are estimates as well. The workload's activity comes from a
+simulation without cell delays, which leaves glitch power out.
