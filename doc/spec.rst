@@ -430,3 +430,4 @@ The outline follows from the partitions' outlines and the channels:
 .. include:: spec/top.rst
 .. include:: spec/floorplan.rst
 .. include:: spec/floorplan_top.rst
+.. include:: spec/clocking_top.rst

@@ -78,8 +78,10 @@ export RSV_SPARE_PERCENT = 2
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
+# The builder makes the registers' tree alone; the partitions get a spine of
+# their own after it, balanced on their views' insertion delay.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_spine.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
 # The tree's long branches across the die are buffered every 40 um, since
