@@ -23,7 +23,7 @@ rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/conf
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff signoff-all targets targets-bad-inputs scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff signoff-all targets targets-bad-inputs ir-sum scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -165,9 +165,16 @@ targets-%: finish-%
 	bash scripts/targets/run.sh $* $(call results,$*)
 targets-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
 	bash scripts/targets/run.sh rsv_top $(call results,rsv_top)
-targets: $(addprefix targets-,$(LEVELS))
+targets: $(addprefix targets-,$(LEVELS)) ir-sum
 targets-bad-inputs:
 	bash tests/targets/run_bad_inputs.sh
+	bash tests/targets/run_ir_sum_bad_inputs.sh
+
+# each rail's static drop, the top's and the worst partition's added up,
+# from the sign-off reports of the three levels
+ir-sum: $(addprefix signoff-,$(LEVELS))
+	python3 scripts/targets/ir_sum.py --top build/signoff/rsv_top/report.json \
+	  --partition rsv_slc build/signoff/rsv_slc/report.json --partition rsv_sch build/signoff/rsv_sch/report.json
 
 # scan shift through every chain of a level's final netlist, the top's with
 # the partitions' netlists

@@ -529,11 +529,18 @@ under ``tests/``.
    * - flat timing (``make flat-timing``)
      - times ``rsv_top`` with the partitions' final netlists and SPEF in
        OpenSTA, each mode at SS and FF, with 5% OCV.
-     - a missing, foreign or cut SPEF, and a netlist that does not link
+     - a missing, foreign or cut SPEF, a netlist that does not link, a
+       session that exits before its completion mark, and a second run in a
+       folder that is in use
    * - targets (``make targets-LEVEL``)
      - utilization, outline and channels, SLVT share, spare pool and clock
        arrival and skew on a final database.
      - 25 edited copies of databases (``tests/targets/``)
+   * - IR sum (``make ir-sum``)
+     - each rail's static drop at the top plus the worst partition's, from
+       the three levels' sign-off reports, against 2.5%.
+     - eight broken or out-of-limit report sets
+       (``tests/targets/run_ir_sum_bad_inputs.sh``)
 
 Not covered
 -----------
@@ -543,10 +550,6 @@ Not covered
   and its alpha rule need a model change that goes with the revision.
 - Scan ports are held at 0 in the bench. Scan shift is simulated by its own
   check (above).
-- The flat-timing script's wait for its sessions is suspect. On the routed
-  top (``route-top-3``) it reported the shift run at FF as stopped early,
-  although that session had written its completion mark a second before
-  the summary. The check then fails, so the fault errs on the safe side.
 - The bench allows 16 cycles from a job's last write to its answer being
   queued, and from a change of job state to ``STATUS`` showing it, because
   the specification gives neither latency.

@@ -14,20 +14,77 @@ set core [$block getCoreArea]
 set core_left [expr {[$core xMin] / $dbu}]
 set core_bottom [expr {[$core yMin] / $dbu}]
 set bump_first 12.5
-set strap_width 1.6
+
+# Partitions
+set partitions {}
+set partition_masters {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    lappend partitions $inst
+    if { [lsearch $partition_masters $master] < 0 } {
+      lappend partition_masters $master
+    }
+  }
+}
+
+# The top's grid stops 0.3 um short of the row halo around each partition.
+# At the full halo the M5 straps ended on the outermost rail of a channel,
+# pdngen dropped that rail's via stack, and the row beside each partition
+# took its supply along 160 um of M1 and M2 from the strip.
+set grid_halo_x [expr {$::env(MACRO_ROWS_HALO_X) - 0.3}]
+set grid_halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - 0.3}]
 
 # One grid over the die. Its M9 straps are the supply pins, where the bumps
 # land. Offsets count from the core's lower-left corner to a strap's centre.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 # Rails, M5 and M6 in top area
+set m6_offset 0.513
+set m6_pitch 5.4
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
+
+# Channels between stacked partitions
+# A channel's rows are about 4 um tall, and the M6 pitch leaves one pair in
+# it, often beside one partition. The rows at the far side then drew their
+# supply along 3 um of M5, so each channel gets a second pair half a pitch
+# from the first wherever that pair fits inside the channel's grid.
+foreach lower $partitions {
+  foreach upper $partitions {
+    set below [$lower getBBox]
+    set above [$upper getBBox]
+    if {[$below xMax] <= [$above xMin] || [$above xMax] <= [$below xMin]} continue
+    set channel_bottom [expr {[$below yMax] / $dbu + $grid_halo_y}]
+    set channel_top [expr {[$above yMin] / $dbu - $grid_halo_y}]
+    if {$channel_top <= $channel_bottom || $channel_top - $channel_bottom > $::env(TOP_CHANNEL_LIMIT)} continue
+    set first [expr {$core_bottom + $m6_offset + $m6_pitch / 2}]
+    set step [expr {ceil(($channel_bottom - $first) / $m6_pitch)}]
+    for {set centre [expr {$first + $step * $m6_pitch}]} {$centre < $channel_top} {set centre [expr {$centre + $m6_pitch}]} {
+      if {$centre - 0.144 < $channel_bottom || $centre + 0.384 + 0.144 > $channel_top} continue
+      add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -number_of_straps 1 \
+        -offset [expr {$centre - $core_bottom}]
+    }
+  }
+}
 
 # Whole die: M7 over the partitions, M8 and M9 to the bumps
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# The strip's M6 straps end at the slice column's halo, where the regular M7
+# pitch leaves the nearest VDD strap 8.7 um inside the strip. The buffers at
+# the strip's east edge then drew their VDD along that much M6, so a VSS and
+# a VDD strap on M7 run just inside the edge.
+set column_west [lindex [lsort -real [lmap inst $partitions {expr {[[$inst getBBox] xMin] / $dbu}}]] 0]
+set strip_east [expr {$column_west - $::env(MACRO_ROWS_HALO_X)}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.856 -pitch 10.8 -number_of_straps 1 \
+  -offset [expr {$strip_east - 2.2 - $core_left}] -starts_with GROUND
+
+# M8 and M9 straps are as wide as the LEF allows. At 1.6 um the strip's
+# busiest rows had lost 5 mV in the mesh above their own grid.
+set strap_width 2.0
 add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {5 - $strap_width}] -pitch 10 \
   -offset [expr {$bump_first - $core_bottom}] -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5 - $strap_width}] -pitch 10 \
@@ -43,13 +100,6 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Partitions: their M6 supply pins join the M7 straps
-set partition_masters {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [[$inst getMaster] getType] == "BLOCK" && [lsearch $partition_masters $master] < 0 } {
-    lappend partition_masters $master
-  }
-}
 define_pdn_grid -macro -cells $partition_masters -name partitions -voltage_domains CORE \
-  -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
+  -halo "$grid_halo_x $grid_halo_y $grid_halo_x $grid_halo_y"
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

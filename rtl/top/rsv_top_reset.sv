@@ -33,8 +33,8 @@ module rsv_top_reset (
   logic [1:0] port_north_delay_q;
   logic [1:0] port_west_delay_q;
 
-  always_ff @(posedge clk) port_north_delay_q <= {port_north_delay_q[0], rst_port_north_q};
-  always_ff @(posedge clk) port_west_delay_q <= {port_west_delay_q[0], rst_port_west_q};
+  (* keep *) always_ff @(posedge clk) port_north_delay_q <= {port_north_delay_q[0], rst_port_north_q};
+  (* keep *) always_ff @(posedge clk) port_west_delay_q <= {port_west_delay_q[0], rst_port_west_q};
 
   assign port_enable_north = rst_port_north_q && port_north_delay_q[0] && port_north_delay_q[1];
   assign port_enable_west = rst_port_west_q && port_west_delay_q[0] && port_west_delay_q[1];
@@ -47,7 +47,7 @@ module rsv_top_reset (
   (* keep *) always_ff @(posedge clk) rst_unit_top_q <= rst_port_north_q;
 
   // third stage, the top's own units
-  always_ff @(posedge clk) rst_local_q <= rst_unit_top_q;
+  (* keep *) always_ff @(posedge clk) rst_local_q <= rst_unit_top_q;
 
   assign rst_port_west_n = rst_port_west_q;
   assign rst_port_east_n = rst_port_east_q;

@@ -1,6 +1,7 @@
 # Flat timing of rsv_top with its partitions' own netlists, one mode and one corner a session
 # usage: FLAT_MODE=func FLAT_CORNER=slow FLAT_TOP="top.v top.spef" \
-#   FLAT_PARTITIONS="rsv_slc slc.v slc.spef rsv_sch sch.v sch.spef" FLAT_OUT=dir sta -no_init -exit flat_timing.tcl
+#   FLAT_PARTITIONS="rsv_slc slc.v slc.spef rsv_sch sch.v sch.spef" FLAT_OUT=dir [FLAT_RUN=id] \
+#   sta -no_init -exit flat_timing.tcl
 
 set project [file normalize [file join [file dirname [info script]] ../..]]
 set top rsv_top
@@ -35,6 +36,12 @@ proc note {message} {
 }
 
 record session $mode $corner [clock format [clock seconds] -format %Y-%m-%dT%H:%M:%S]
+# kept as a string, since expr would read a numeric identity as a float
+if {[info exists ::env(FLAT_RUN)]} {
+  record run $::env(FLAT_RUN)
+} else {
+  record run none
+}
 set started [clock milliseconds]
 proc elapsed {} { expr {([clock milliseconds] - $::started) / 1000.0} }
 

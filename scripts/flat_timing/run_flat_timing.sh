@@ -30,6 +30,7 @@ done
 fails=()
 estimates=()
 notes=()
+finished=()
 
 if [ -z "$top" ] || [ -z "$partitions" ]; then
   echo "FAIL --top and at least one --partition are needed"
@@ -47,26 +48,56 @@ for mode in $modes; do
 done
 
 # sessions
+# Session folders have fixed names under --out, so a second run there would
+# delete this run's sessions and each summary would read the other's files.
+# The folder is locked for the whole run, and each session records the run's
+# identity, which the summary checks.
+if [ "${BASH_VERSINFO[0]}" -lt 5 ] || { [ "${BASH_VERSINFO[0]}" -eq 5 ] && [ "${BASH_VERSINFO[1]}" -lt 1 ]; }; then
+  echo "FAIL bash $BASH_VERSION has no 'wait -n -p', which the session bookkeeping needs"
+  exit 1
+fi
+mkdir -p "$out"
+exec 9>"$out/.lock"
+if ! flock -n 9; then
+  echo "FAIL another flat-timing run is using $out"
+  exit 1
+fi
+run_id=run-$$-$(date +%s%N)
+
+declare -A session_of exit_of
+running=0
+wait_for_session() {
+  local pid="" code
+  wait -n -p pid
+  code=$?
+  if [ -z "$pid" ] || [ -z "${session_of[$pid]:-}" ]; then
+    echo "FAIL lost track of a session (wait returned $code)"
+    exit 1
+  fi
+  exit_of[${session_of[$pid]}]=$code
+  running=$((running - 1))
+}
+
 # Each session loads one corner, because with several loaded OpenSTA mixes
 # their clock latencies on generated clocks.
-mkdir -p "$out"
 started=$(date +%s)
-running=0
 for mode in $modes; do
   for corner in $corners; do
     session=$out/${mode}_$corner
     rm -rf "$session"
     mkdir -p "$session"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP="$top" FLAT_PARTITIONS="$partitions" FLAT_OUT=$session \
-      FLAT_SDC=$sdc sta -no_init -no_splash -threads 1 -exit "$here/flat_timing.tcl" >"$session/sta.log" 2>&1 &
+      FLAT_SDC=$sdc FLAT_RUN=$run_id sta -no_init -no_splash -threads 1 -exit "$here/flat_timing.tcl" >"$session/sta.log" 2>&1 &
+    session_of[$!]=${mode}_$corner
     running=$((running + 1))
     if [ $running -ge "$jobs" ]; then
-      wait -n
-      running=$((running - 1))
+      wait_for_session
     fi
   done
 done
-wait
+while [ $running -gt 0 ]; do
+  wait_for_session
+done
 wall=$(( $(date +%s) - started ))
 
 # summary
@@ -85,18 +116,28 @@ for mode in $modes; do
   for corner in $corners; do
     results=$out/${mode}_$corner/results.txt
     name="$mode/$(label "$corner")"
+    code=${exit_of[${mode}_$corner]:-none}
     if [ ! -f "$results" ]; then
-      fails+=("$name: no results, see $out/${mode}_$corner/sta.log")
+      fails+=("$name: no results (exit status $code), see $out/${mode}_$corner/sta.log")
+      continue
+    fi
+    if [ "$(field "$results" run "" 2)" != "$run_id" ]; then
+      fails+=("$name: $results was not written by this run's session")
       continue
     fi
     while read -r message; do
       fails+=("$name: $message")
     done < <(awk '$1 == "fail" { $1 = ""; print substr($0, 2) }' "$results")
     if ! grep -q '^done' "$results"; then
-      grep -q '^fail' "$results" || fails+=("$name: the session stopped early, see $out/${mode}_$corner/sta.log")
+      grep -q '^fail' "$results" || fails+=("$name: the session ended with exit status $code before its completion mark, see $out/${mode}_$corner/sta.log")
       grep -E '^(Error|Warning)' "$out/${mode}_$corner/sta.log" | grep -v '^Warning 1212' | tail -n 5 | sed 's/^/    /'
       continue
     fi
+    if [ "$code" != 0 ]; then
+      fails+=("$name: the session ended with exit status $code after its completion mark, see $out/${mode}_$corner/sta.log")
+      continue
+    fi
+    finished+=("$out/${mode}_$corner/results.txt")
     seconds=$(field "$results" seconds "" 2)
     for check in setup hold; do
       line=$(awk -v check=$check '$1 == "slack" && $2 == check' "$results")
@@ -125,7 +166,14 @@ for mode in $modes; do
 done
 
 # Annotation depends on the netlists and SPEFs only, so one session stands for all.
-first=$(grep -l '^annotation' "$out"/*/results.txt 2>/dev/null | head -n 1)
+first=""
+for results in "${finished[@]}"; do
+  if grep -q '^annotation' "$results"; then
+    first=$results
+    break
+  fi
+done
+[ -z "$first" ] && [ ${#finished[@]} -gt 0 ] && fails+=("the annotation report is missing")
 echo
 printf "%-8s %-9s %8s %12s %8s %10s %10s\n" level module drivers unannotated partial "whole (%)" "own (%)"
 if [ -n "$first" ]; then
@@ -148,7 +196,7 @@ printf "%-8s %-6s %-6s %12s %12s\n" level mode corner "setup (ps)" "hold (ps)"
 for mode in $modes; do
   for corner in $corners; do
     results=$out/${mode}_$corner/results.txt
-    grep -qs '^done' "$results" || continue
+    [[ " ${finished[*]} " == *" $results "* ]] || continue
     levels=$(awk '$1 == "crossing" { print $2 }' "$results" | uniq)
     if [ -z "$levels" ]; then
       fails+=("$mode/$(label "$corner"): the partition-crossing report is missing")
@@ -166,7 +214,7 @@ echo
 for mode in $modes; do
   for corner in $corners; do
     results=$out/${mode}_$corner/results.txt
-    grep -qs '^done' "$results" || continue
+    [[ " ${finished[*]} " == *" $results "* ]] || continue
     for check in setup hold; do
       awk -v check=$check -v name="$mode/$(label "$corner")" '
         $1 == "crossing" && $3 == check && $4 != "none" && (worst == "" || $4 + 0 < worst + 0) { worst = $4; from = $5; to = $6 }
@@ -176,13 +224,15 @@ for mode in $modes; do
 done
 
 echo
-awk '$1 == "note" { $1 = ""; print "NOTE" $0 }' "$out"/*/results.txt 2>/dev/null | sort -u
+[ ${#finished[@]} -gt 0 ] && awk '$1 == "note" { $1 = ""; print "NOTE" $0 }' "${finished[@]}" | sort -u
 for message in "${notes[@]}"; do
   echo "NOTE $message"
 done
 for mode in $modes; do
   for corner in $corners; do
-    reference=$(field "$out/${mode}_$corner/results.txt" reference "" 2 2>/dev/null)
+    results=$out/${mode}_$corner/results.txt
+    [[ " ${finished[*]} " == *" $results "* ]] || continue
+    reference=$(field "$results" reference "" 2)
     [ -n "$reference" ] && echo "NOTE $mode/$(label "$corner") port budgets count from $reference"
   done
 done

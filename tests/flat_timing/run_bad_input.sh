@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Flat timing must fail, not pass, on a missing, foreign or short SPEF and on a netlist that doesn't link
+# Flat timing must fail, not pass, on a missing, foreign or short SPEF, a netlist that doesn't link,
+# a session that ends before its completion mark, and a second run in a folder that is in use
 # usage: TOP_NETLIST=... SLC_NETLIST=... SCH_NETLIST=... SCH_SPEF=... tests/flat_timing/run_bad_input.sh
 set -u
 cd "$(dirname "$0")/../.."
@@ -60,5 +61,39 @@ expect_failure short_spef "^FAIL .*only [0-9.]+% of the drivers of u_sch are ann
   --top "$top_netlist" none \
   --partition rsv_slc "$slc_netlist" none \
   --partition rsv_sch "$sch_netlist" "$out/short.spef"
+
+# constraints that end the session in mode func, as a crash would, with exit status 0
+cat >"$out/quits.sdc" <<'SDC'
+set mode $::env(SIGNOFF_MODE)
+if {$mode eq "func"} {
+  exit 0
+}
+SDC
+expect_failure early_exit "^FAIL func/SS: the session ended with exit status 0 before its completion mark" \
+  --sdc "$out/quits.sdc" \
+  --top "$top_netlist" none \
+  --partition rsv_slc "$slc_netlist" none \
+  --partition rsv_sch "$sch_netlist" none
+
+# A second run in the folder of a run that is still going must stop at once,
+# because it would delete the first run's sessions.
+shared=$out/shared
+rm -rf "$shared"
+scripts/flat_timing/run_flat_timing.sh --modes func --corners slow --out "$shared" --sdc "$out/quits.sdc" \
+  --top "$top_netlist" none --partition rsv_slc "$slc_netlist" none --partition rsv_sch "$sch_netlist" none \
+  >"$out/shared_first.log" 2>&1 &
+first=$!
+for _ in $(seq 120); do
+  [ -f "$shared/func_slow/sta.log" ] && break
+  sleep 0.5
+done
+if kill -0 $first 2>/dev/null && [ -f "$shared/func_slow/sta.log" ]; then
+  expect_failure shared_folder "^FAIL another flat-timing run is using" --out "$shared" \
+    --top "$top_netlist" none --partition rsv_slc "$slc_netlist" none --partition rsv_sch "$sch_netlist" none
+else
+  echo "FAIL shared_folder: the first run was not running when the second was started (log $out/shared_first.log)"
+  failed=1
+fi
+wait $first
 
 exit $failed
