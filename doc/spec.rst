@@ -398,6 +398,12 @@ tree of ``cts-top-3`` no decoder path missed setup. The interface
 specification gives the new response timing. The same rule as for the
 partitions applies to later changes.
 
+One change has been made under that rule since. Three reset copies in
+``rsv_top_reset`` had no keep attribute, so synthesis merged them into other
+copies, and sign-off's RTL comparison then started the RTL's separate flops
+and the netlist's one flop in different states (``runs/top_rtl_comparison.rst``).
+They now carry ``(* keep *)``, which changes no function.
+
 The outline follows from the partitions' outlines and the channels:
 
 .. list-table::
