@@ -15,7 +15,8 @@ flow_dir = build/flow/$(1)
 results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' $(if $(filter rsv_top,$(1)),VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR))
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco/route_eco.tcl \
+  $(if $(filter rsv_top,$(1)),VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR))
 
 rtl_dirs = common $(if $(filter rsv_top,$(1)),slc sch top,$(patsubst rsv_%,%,$(1)))
 rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/config.mk constraints/$(1).sdc \
@@ -39,6 +40,13 @@ build/flow/%/flow.md5: build/flow/%/rtl.md5 FORCE
 	@cat $(call flow_inputs,$*) | md5sum > $@.new
 	@if ! cmp -s $@.new $@; then mv $@.new $@; $(call orfs,$*) clean_floorplan clean_place >/dev/null; else rm $@.new; fi
 
+# The timing ECO after detailed routing runs in the flow's fill step, so a
+# change to it redoes the flow from fill on.
+build/flow/%/eco.md5: build/flow/%/flow.md5 FORCE
+	@cat flow/eco/*.tcl | md5sum > $@.new
+	@if ! cmp -s $@.new $@; then mv $@.new $@; \
+	  rm -f $(addprefix $(call results,$*)/,5_3_fillcell.odb 5_route.odb 5_route.sdc 6_*); else rm $@.new; fi
+
 # flow stages of each partition
 synth-%: build/flow/%/rtl.md5
 	$(call orfs,$*) synth
@@ -52,7 +60,7 @@ cts-%: build/flow/%/flow.md5
 	$(call orfs,$*) cts
 route-%: build/flow/%/flow.md5
 	$(call orfs,$*) route
-finish-%: build/flow/%/flow.md5
+finish-%: build/flow/%/eco.md5
 	$(call orfs,$*) finish
 
 synth: $(addprefix synth-,$(PARTITIONS))
@@ -207,3 +215,6 @@ ci:
 
 # hand-off views of both revisions, and the base-layer XOR
 include mk/handoff.mk
+
+# revision B sources, bench and sign-off
+include mk/revision_b.mk

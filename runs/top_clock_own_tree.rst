@@ -73,14 +73,95 @@ partitions 11.9 to 75.7 ps early and the port registers 45.0 ps early to
 34.6 ps late, so the register tree itself is no better than before. What
 changed is the partitions, which were the 394 ps.
 
+Landing taps, leaf balance and hold buffers
+-------------------------------------------
+
+Trials 4 to 6 ran the tree step on a new top placement (``cts-top-4`` to
+``cts-top-6``, built from views of the partitions' placed databases and
+timed at the tree on views of their clock-tree databases, 4 threads), with
+the hold repair of the step after the tree. Figures are at placement
+parasitics, read again in a fresh session.
+
+Trial 4 took the four L2 landing gates off the builder's tree and hung them
+on the spine, padded to arrive 20 ps ahead of the registers' mean, so that
+the return inputs' zero minimum delay would need no delay of its own. The
+landing registers then sat 24 to 30 ps early at FF, but the hold repair
+still inserted 8,329 buffers (23% of the top's cells), 5,631 of them on
+input-port paths. Grouping the registers by the clock gate above them showed
+why. The builder's tree for the free registers spread them from 419 to
+530 ps at FF, in two groups about 100 ps apart::
+
+    clkbuf_3_0_0_clk_regs   node 392.1 ps   registers 501.3 to 527.4 ps
+    clkbuf_3_2_0_clk_regs   node 394.4 ps   registers 418.9 to 430.4 ps
+
+Its third level is balanced, but some leaves hang 108 to 131 um from their
+parent at the end of an unbuffered wire, in the west strip and the
+north-east corner, where the top's registers lie in narrow bands between
+the partitions.
+
+Trials 5 and 6 pad every leaf that is early against the 90th percentile of
+the leaves with ``BUFx4`` stages at its input, in up to three rounds
+(``clock_spine.tcl``), and let the hold repair take the library's hold
+buffers (``HB1xp67`` to ``HB4xp67``, about 30 ps at FF for ``HB4xp67``
+against 11 ps for ``BUFx2``), which the platform's dont-use list bars with
+the other weak cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Free registers at FF
+     - Hold buffers (share of cells)
+     - Hold, setup after repair
+   * - 4 (``cts-top-4``)
+     - landing taps
+     - 419 to 530 ps
+     - 8,329 (23%), 5,631 on port paths
+     - -34.0 ps, -20.9 ps
+   * - 5 (``cts-top-5``)
+     - leaf balance in one pass, hold buffer cells
+     - 460 to 533 ps
+     - 3,260 (10.4%), 2,164 on port paths
+     - -50.6 ps, -28.2 ps
+   * - 6 (``cts-top-6``)
+     - leaf balance in rounds
+     - 470 to 526 ps
+     - 3,122 (10.0%), 2,078 on port paths
+     - -7.7 ps, -28.0 ps
+
+The one-pass balance overshot by up to 70 ps on some leaves, because a pad
+stage in front of a ``BUFx24`` leaf drives its large input, so the rounds
+now measure again and add or take off stages.
+
+What is left is mostly at the ports. An input's launch is the reference
+register that ``at_mean_arrival`` picks, and OpenSTA gives no common-path
+credit between that register's clock path and a capturing register's, so
+each input path carries the 5% derate on both clock paths in full. At a
+mean insertion of about 767 ps at SS and 487 ps at FF that is about 75 ps
+of setup and 47 ps of hold. Worst setup after trial 6, at SS::
+
+    802.5   1226.5  input external delay (reference register, late)
+    ...
+    116.2   1427.1  _18403_/Y (AND3x1_ASAP7_75t_L)
+    130.9   1558.0  hold14149/Y (HB4xp67_ASAP7_75t_L)
+     33.1   1610.0  gen_port[1].u_return.slice_q[55]$_DFFE_PP_/D
+    685.8   1628.8  clock network delay at the capture register (early)
+    -28.0 slack (VIOLATED)
+
+The ``l2_*_req_ready`` inputs reach 256 ``slice_q`` enables and need hold
+delay at FF as well, so the window between the two checks is negative at
+this insertion delay. A hold buffer cell is slow at SS (131 ps for an
+``HB4xp67`` that gives about 30 ps at FF), which the repair accepted here.
+
 Open
 ----
 
-- The mean insertion delay is now about 720 ps at SS, because the far slice's
-  pin is 430 ps down the spine and its own tree adds 266 ps. The 5% derate
-  on that depth costs the interface paths to the partitions.
-- The L2 landing flops still need hold delay: their inputs have an earliest
-  arrival of 0 ps at the mean, and they are clocked up to 45 ps after it at
-  FF. Most of the 7,331 hold buffers sit on them.
-- Clock slew at the leaves was 109 ps at SS (landing flops), over the 60 ps
-  planned at TT. Slew at TT was not read in these trials.
+- The mean insertion delay is about 767 ps at SS, because the far slice's
+  pin is 430 ps down the spine and its own tree adds 266 ps. Every port path
+  pays the derate on it in full (above). A shorter spine, with the clock pin
+  over the slice column instead of near the north-east corner, is the next
+  step.
+- The ``l2_*_req_ready`` paths into ``slice_q`` and the command paths into
+  the decoder's clock gates miss setup by up to 28 ps after the tree.
+- Clock slew at TT was not read in these trials.

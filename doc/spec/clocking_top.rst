@@ -44,6 +44,18 @@ registers' mean. The offsets are averaged over SS and FF, because a pad
 stage shrinks more at FF (about 14 ps against 25 ps at SS) than a partition's
 own tree does.
 
+The builder's tree for the top's registers is balanced at its upper levels,
+but the registers lie in narrow bands between the partitions, and some
+leaves hang from their parent at the end of a wire over 100 um long. Each
+leaf whose registers are early against the 90th percentile of the leaves is
+padded with ``BUFx4`` stages at its input, measured again and corrected in
+up to three rounds.
+
+The L2 landing registers are the exception. Their inputs have a minimum
+delay of 0 at the registers' mean, so the four landing gates come off the
+builder's tree onto the spine and are padded to arrive 20 ps ahead of the
+mean. Their setup budget of 424 ps leaves far more than that.
+
 Plan and budget
 ~~~~~~~~~~~~~~~
 
@@ -57,7 +69,8 @@ after the tree, at placement parasitics, keeps part of it for routing:
 
    * - Figure after the tree, placement parasitics
      - Plan
-   * - port registers from the mean arrival, SS and FF
+   * - port registers from their planned arrival (the mean, or 20 ps ahead
+       of it for the L2 landing registers), SS and FF
      - at most 25 ps
    * - partition pin plus the partition's own delay, from the mean arrival
      - at most 10 ps, averaged over SS and FF

@@ -4,6 +4,7 @@
 set ::top_clock_plan_partition 10.0
 set ::top_clock_plan_skew 25.0
 set ::top_clock_plan_slew 60.0
+set ::top_clock_plan_landing_lead 20.0
 
 # Insertion delay of each partition from its timing views, the mean of the
 # clock pin's min and max clock-tree arcs, in ps for every loaded corner
@@ -51,6 +52,29 @@ proc top_clock_pin_arrival {pin corner} {
     utl::error FLW 943 "clock report: no clock arrival at [sta::get_full_name $pin] at $corner"
   }
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Registers below a gate's output, through clock buffers and inverters
+proc top_clock_gated_registers {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[top_clock_is_register $inst]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
 }
 
 proc top_clock_is_register {inst} {
@@ -115,6 +139,14 @@ proc top_clock_report {} {
     }
     dict set registers [$inst getName] [sta::find_pin "[$inst getName]/CLK"]
   }
+  set landing {}
+  foreach inst [$block getInsts] {
+    if {[string match *u_landing_gate* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+      foreach register [top_clock_gated_registers $inst] {
+        dict set landing [$register getName] 1
+      }
+    }
+  }
   set on_ports [top_clock_port_registers]
   foreach name [dict keys $on_ports] {
     if {![dict exists $registers $name]} { dict unset on_ports $name }
@@ -155,6 +187,9 @@ proc top_clock_report {} {
     set late -1e9
     dict for {name unused} $on_ports {
       set off [expr {[dict get $arrivals $name] - $mean}]
+      if {[dict exists $landing $name]} {
+        set off [expr {$off + $::top_clock_plan_landing_lead}]
+      }
       set early [expr {min($early, $off)}]
       set late [expr {max($late, $off)}]
       if {abs($off) > abs($worst)} {
@@ -164,7 +199,7 @@ proc top_clock_report {} {
     }
     set verdict [expr {abs($worst) <= $::top_clock_plan_skew ? "within" : "over"}]
     if {$verdict eq "over"} { incr failures }
-    puts [format "port registers %.1f to %+.1f ps from the mean, worst %+.1f ps at %s, %s the plan's %.1f ps" \
+    puts [format "port registers %.1f to %+.1f ps from their planned arrival, worst %+.1f ps at %s, %s the plan's %.1f ps" \
       $early $late $worst $worst_name $verdict $::top_clock_plan_skew]
     puts [format "all registers %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $arrivals]] \
       [tcl::mathfunc::max {*}[dict values $arrivals]]]

@@ -74,7 +74,10 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export RSV_SCAN_CHAINS = 8
 export RSV_SCAN_FIRST_CHAIN = 44
-export RSV_SPARE_PERCENT = 2
+# Spares are placed against the placed cell count, and the tree's pads and
+# hold buffers add about 60% to the top's cells after them (cts-top-6), so
+# 3.2% at placement gives about 2% of the final count.
+export RSV_SPARE_PERCENT = 3.2
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -88,10 +91,6 @@ export SETUP_SLACK_MARGIN = 15
 # unbuffered runs carried delay that the tree builder did not see (a free
 # leaf 156 ps after its parent in route-top-2).
 export CTS_BUF_DISTANCE = 40
-# The L2 landing flops sit on gated branches that arrive well after the mean
-# arrival that the port budgets count from, so nearly every return input
-# needs hold delay (3,700 endpoints in route-top-2), beyond the cap of 35%.
-export RSV_HOLD_BUFFER_PERCENT = 60
 
 # final report and GDS, with the partitions' own GDS merged in; the bank
 # macro inside the slice has no layout in the kit
@@ -105,10 +104,4 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # router rather than stopping the flow, in the incremental routes after
 # repair as well (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# The flow's repair after global routing is skipped at the top: with the
-# present tree its hold pass gained about 10 ps of total slack a second
-# against -178,000 ps (route-top-2), which would take hours. The top's own
-# step repairs design rules and setup only.
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
