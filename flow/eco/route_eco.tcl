@@ -11,13 +11,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# parasitics of the routed wires, as the final report extracts them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# Parasitics of the routed wires, as the final report extracts them. The
+# extraction runs in a session of its own, because extract_parasitics drops
+# the router's patches from the database it reads, and this one is written
+# out as the fill step's result (Min_Area faults by the thousand otherwise).
+set scratch $::env(RESULTS_DIR)/5_2_route_eco
+write_db $scratch.odb
+exec env RSV_ECO_DATABASE=$scratch.odb RSV_ECO_SPEF=$scratch.spef \
+  openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+read_spef $scratch.spef
+file delete $scratch.odb $scratch.spef
 
 # A few picoseconds of margin cover the difference between the flow's
 # extraction and sign-off's.
@@ -53,5 +57,33 @@ for {set round 0} {$round < 6} {incr round} {
   utl::info FLW 971 [format "round %d: %d paths under %.1f ps, %d cells to SLVT" \
     $round [llength $paths] $setup_margin [dict size $candidates]]
 }
-utl::info FLW 972 [format "timing ECO: %d cells to SLVT, setup %.1f ps (was %.1f), hold %.1f ps" $swapped \
+# Design-rule slew: a driver whose loads come within 10% of the library's
+# 320 ps limit goes to its SLVT twin, which drives harder on the same wires
+# (a BUFx10 into 72 loads of SCH read 324 ps at FF in sign-off).
+set slew_limit 288.0
+set slew_swaps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] < 9} continue
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+  }
+  if {$driver eq "" || $worst < $slew_limit} continue
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> stem]} continue
+  set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} continue
+  $driver swapMaster $twin
+  incr slew_swaps
+  utl::info FLW 973 [format "%s drives %s at %.1f ps of slew, now %s" [$driver getName] [$net getName] $worst [$twin getName]]
+}
+
+utl::info FLW 972 [format "timing ECO: %d cells to SLVT for setup and %d for slew, setup %.1f ps (was %.1f), hold %.1f ps" $swapped $slew_swaps \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] $setup_before [sta::time_sta_ui [sta::worst_slack_cmd min]]]

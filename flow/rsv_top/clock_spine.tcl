@@ -152,6 +152,13 @@ proc rsv_tap_spine {pin nodes stem spine_master spacing} {
   $pin connect $net
 }
 
+# The builder joins clock gates far apart on one leaf net (the decoder's and
+# the write mux's gates share one, 116 ps at FF once routed globally, against
+# 70 ps estimated at placement). Long clock wires get repeaters first, so
+# that the balance below rests on gate delay rather than on the wire
+# estimate.
+repair_clock_nets -max_wire_length 50
+
 # spine: west along the north lane, then down the west strip by the slices'
 # clock pins, with branches to pins further away
 set clock_net [$block findNet clk]

@@ -60,7 +60,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/common/scan_swap.tcl
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+# Clock nets route on M5 and above, whose resistance the tree's estimate
+# assumes (set_wire_rc -clock -layer M5).
+export MIN_CLK_ROUTING_LAYER = M5
 export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 
 # placement
@@ -104,4 +106,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # router rather than stopping the flow, in the incremental routes after
 # repair as well (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
+# The flow's repair after global routing is skipped at the top. With the
+# tree of route-top-4 its hold pass read -233 ps at the write mux's and the
+# L2 request units' gated registers (1,530 endpoints) and gained a few ps a
+# minute, while a session of our own on the same global routes read -45 ps
+# at worst and +12.6 ps on the same path. The top's own step repairs design
+# rules and setup only, and hold stays as the tree's repair left it.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
