@@ -375,6 +375,70 @@ credits. ``IQ_DEPTH`` is therefore 4, and the design stands at about 143,000
 instances against the estimate of 113,000. These counts come from synthesis,
 before scan, tree and repair buffers; the placed counts are in the runs table.
 
+Planned size per level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The planned size is the placed count of the final databases, with the
+cells that the flow adds counted apart from the synthesized logic. The
+classes follow the names that each flow step gives its cells
+(``scripts/targets/cell_counts.tcl``). Physical cells (taps, fill and
+decap) and the macros are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - Class
+     - ``rsv_slc``
+     - ``rsv_sch``
+     - ``rsv_top``
+   * - flops (scan flops)
+     - 8,420
+     - 4,234
+     - 3,741
+   * - logic
+     - 22,197
+     - 17,145
+     - 10,617
+   * - port buffers
+     - 1,373
+     - 1,015
+     - 1,780
+   * - scan enable tree
+     - 459
+     - 242
+     - 228
+   * - clock tree
+     - 1,451
+     - 427
+     - 1,411
+   * - hold buffers
+     - 687 (1.9%)
+     - 2,002 (7.6%)
+     - 3,346 (13.7%)
+   * - other repair buffers
+     - 590
+     - 779
+     - 2,649
+   * - spares
+     - 780 (2.17%)
+     - 559 (2.12%)
+     - 637 (2.61%)
+   * - placed cells
+     - 35,957
+     - 26,403
+     - 24,409
+
+With four slices the design places 194,640 cells, against the estimate
+of about 113,000 and the 143,499 of the first synthesis. The slice's and
+SCH's figures come from ``route-slc-4`` and ``route-sch-3``, the top's from
+``route-top-4`` after global routing, since its detailed routing had not
+ended (the steps after it add no cell). The top's clock class holds the
+spine, its pads and the leaf pads, and its repair class the repeaters on
+long wires, the clock's among them. SCH keeps more hold buffers than the slice, because its
+1,015 inputs have a minimum delay of 0 at the registers' mean and each one
+carries the 5% derate on both clock paths (about 25 ps at FF).
+
 RTL freeze and die outline
 --------------------------
 

@@ -542,12 +542,13 @@ under ``tests/``.
      - eight broken or out-of-limit report sets
        (``tests/targets/run_ir_sum_bad_inputs.sh``)
 
+.. include:: revision_b_verification.rst
+
 Not covered
 -----------
 
-- The respun revision (third-last channel in the pick, RGB10A2 alpha rounded
-  half up) has no bench switch yet. Its same-channel spacing of four cycles
-  and its alpha rule need a model change that goes with the revision.
+- Revision B's bench is checked on RTL only. Its gate-level, equivalence and
+  layout checks wait for the respun databases (section Revision B).
 - Scan ports are held at 0 in the bench. Scan shift is simulated by its own
   check (above).
 - The bench allows 16 cycles from a job's last write to its answer being

@@ -293,6 +293,115 @@ the figure.
      - -
      - 0
      - rerun on the same database after the decoder change
+   * - ``route-slc-4``
+     - ``rsv_slc``
+     - GDS
+     - +14.9
+     - 0
+     - +2.5
+     - 0
+     - 0 (router)
+     - 52.3%, 35,957 cells, 687 hold buffers
+   * - ``route-sch-3``
+     - ``rsv_sch``
+     - GDS, timing ECO
+     - -5.7, +0.5 after ECO
+     - -12.6, 0
+     - +6.8
+     - 0
+     - 0 (router)
+     - 57.0%, 26,403 cells, 2,002 hold buffers
+   * - ``signoff-sch-5``
+     - ``rsv_sch``
+     - sign-off (stopped)
+     - -
+     - -
+     - -
+     - 0
+     - 8,145
+     - patches dropped by the ECO's extraction
+   * - ``signoff-sch-6``
+     - ``rsv_sch``
+     - sign-off on route-sch-3
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - slew 0.324 ns at FF on 11 pins
+   * - ``signoff-slc-3``
+     - ``rsv_slc``
+     - sign-off on route-slc-4
+     - +8.2
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - SIGNOFF PASS; 52.7% by sign-off's count
+   * - ``signoff-sch-7``
+     - ``rsv_sch``
+     - sign-off on route-sch-3
+     - +2.8
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - slew 0.3215 ns at FF on 10 pins, all else passes
+   * - ``cts-top-4``
+     - ``rsv_top``
+     - clock tree (trial)
+     - -20.9
+     - -
+     - -34.0
+     - -
+     - -
+     - 8,329 hold buffers (23% of instances)
+   * - ``cts-top-5``
+     - ``rsv_top``
+     - clock tree (trial)
+     - -28.2
+     - -
+     - -50.6
+     - -
+     - -
+     - 3,260 hold buffers (10.4% of instances)
+   * - ``cts-top-6``
+     - ``rsv_top``
+     - clock tree (trial)
+     - -28.0
+     - -
+     - -7.7
+     - -
+     - -
+     - 3,122 hold buffers (10.0% of instances)
+   * - ``cts-top-7``
+     - ``rsv_top``
+     - clock tree on final views, stopped at global routing
+     - -53.6
+     - -
+     - -7.3
+     - -
+     - -
+     - flow's repair after global routing read -233 ps of hold
+   * - ``route-top-4``
+     - ``rsv_top``
+     - GDS, timing ECO
+     - -272.95 (global routes), -405.2 after the ECO
+     - -
+     - -232.94 (global routes), -304.8 routed
+     - 0
+     - 0 (router)
+     - 24,409 cells, 3,346 hold buffers (13.7%)
+
+   * - ``signoff-top-2``
+     - ``rsv_top``
+     - sign-off with --only on route-top-4
+     - -230.9
+     - -
+     - -140.5
+     - 0
+     - not run
+     - RTL comparison, grid and routing pass; IR 3.18%
 
 Records
 -------
@@ -324,6 +433,18 @@ Records
   tree's spread that sets its hold and skew.
 - ``top_route.rst``: the top routed to GDS, its first sign-off run and the
   own checks on it.
+- ``scan_reorder.rst``: scan chains cut again after the tree, by clock
+  leaf.
+- ``top_clock_own_tree.rst``: the top's own clock spine, the landing taps and
+  the leaf balance.
+- ``partition_closure.rst``: both partitions rebuilt, the timing ECO and
+  their sign-off runs.
+- ``top_route_4.rst``: the top on the final partitions, its global-route
+  timing and its partial sign-off run.
+- ``top_ir_drop.rst``: the top's grid stopped short of the rows' halo and
+  the static drop it caused.
+- ``top_rtl_comparison.rst``: the top's unpartnered reset copies in the RTL
+  comparison.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed

@@ -1,5 +1,5 @@
 Scan order by clock leaf
-=======================
+========================
 
 The slice of ``route-slc-3`` carried 9,854 hold buffers, a fifth of its
 cells, and SCH of ``route-sch-2`` 3,060. We counted what each one drives on
@@ -46,20 +46,24 @@ In the flow (``route-slc-4``, ``route-sch-3``, after the clock tree)::
     SCH:   [INFO RSZ-0046] Found 567 endpoints with hold violations.
            [INFO RSZ-0032] Inserted 967 hold buffers.
 
+The repair's message undercounts SCH's buffers (967, against 1,980 hold
+buffers counted by name in its clock-tree database). The hold buffers on
+the final databases, counted by name:
+
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Hold buffers after the tree, before
+     - Hold buffers, final database, before
      - After
      - Setup at the tree (flow's estimate)
    * - ``rsv_slc``
-     - 9,355 (``cts-slc-4``)
-     - 459
+     - 9,854 (``route-slc-3``)
+     - 687 (``route-slc-4``)
      - +17.2 ps
    * - ``rsv_sch``
-     - 2,093 (``route-sch-2``)
-     - 967
+     - 3,060 (``route-sch-2``)
+     - 2,002 (``route-sch-3``)
      - +14.7 ps
 
 SCH's remaining hold buffers are mostly on functional paths into the write

@@ -2,33 +2,33 @@ name,figure,value
 rsv_sch,bench_cycles,6450
 rsv_sch,bench_sectors_per_cycle_4x,1
 rsv_sch,bench_sectors_per_cycle_8x,0.5006
-rsv_sch,cell_area_um2,3836.44
+rsv_sch,cell_area_um2,3770.77
 rsv_sch,core_area_um2,6612.67
 rsv_sch,die_area_um2,7071.88
 rsv_sch,excepted_endpoints,0
 rsv_sch,exceptions,2
-rsv_sch,hold_slack_ns,0.002602
+rsv_sch,hold_slack_ns,0.005328
 rsv_sch,period_ns,0.943
-rsv_sch,power_mw,11.822
-rsv_sch,setup_slack_ns,0.011146
+rsv_sch,power_mw,11.8142
+rsv_sch,setup_slack_ns,0.002759
 rsv_sch,synth_cells,23360
 rsv_sch,timed_endpoints,18102
-rsv_sch,wire_length_um,131674
+rsv_sch,wire_length_um,135720
 rsv_slc,bench_cycles,6450
 rsv_slc,bench_sectors_per_cycle_4x,1
 rsv_slc,bench_sectors_per_cycle_8x,0.5006
-rsv_slc,cell_area_um2,6762.06
+rsv_slc,cell_area_um2,6106.92
 rsv_slc,core_area_um2,12754.9
 rsv_slc,die_area_um2,13269.5
 rsv_slc,excepted_endpoints,0
 rsv_slc,exceptions,2
-rsv_slc,hold_slack_ns,0.003907
+rsv_slc,hold_slack_ns,0.003963
 rsv_slc,period_ns,0.943
-rsv_slc,power_mw,35.0558
-rsv_slc,setup_slack_ns,0.021481
+rsv_slc,power_mw,34.8426
+rsv_slc,setup_slack_ns,0.008198
 rsv_slc,synth_cells,32471
 rsv_slc,timed_endpoints,34890
-rsv_slc,wire_length_um,243190
+rsv_slc,wire_length_um,246920
 rsv_top,bench_cycles,6450
 rsv_top,bench_sectors_per_cycle_4x,1
 rsv_top,bench_sectors_per_cycle_8x,0.5006

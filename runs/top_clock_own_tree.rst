@@ -86,7 +86,7 @@ Trial 4 took the four L2 landing gates off the builder's tree and hung them
 on the spine, padded to arrive 20 ps ahead of the registers' mean, so that
 the return inputs' zero minimum delay would need no delay of its own. The
 landing registers then sat 24 to 30 ps early at FF, but the hold repair
-still inserted 8,329 buffers (23% of the top's cells), 5,631 of them on
+still inserted 8,329 buffers (23% of the top's instances, taps included), 5,631 of them on
 input-port paths. Grouping the registers by the clock gate above them showed
 why. The builder's tree for the free registers spread them from 419 to
 530 ps at FF, in two groups about 100 ps apart::
@@ -112,7 +112,7 @@ the other weak cells.
    * - Trial
      - Change
      - Free registers at FF
-     - Hold buffers (share of cells)
+     - Hold buffers (share of instances)
      - Hold, setup after repair
    * - 4 (``cts-top-4``)
      - landing taps

@@ -49,7 +49,10 @@ but the registers lie in narrow bands between the partitions, and some
 leaves hang from their parent at the end of a wire over 100 um long. Each
 leaf whose registers are early against the 90th percentile of the leaves is
 padded with ``BUFx4`` stages at its input, measured again and corrected in
-up to three rounds.
+up to three rounds. Before that, clock wires over 50 um get repeaters
+(``repair_clock_nets``). A repeater that falls over a partition is moved
+into a channel by legalization, and its wires then run far longer than the
+balance assumed, which is the weakness of the present tree.
 
 The L2 landing registers are the exception. Their inputs have a minimum
 delay of 0 at the registers' mean, so the four landing gates come off the

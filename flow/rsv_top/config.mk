@@ -76,10 +76,11 @@ export GPL_TIMING_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
 export RSV_SCAN_CHAINS = 8
 export RSV_SCAN_FIRST_CHAIN = 44
-# Spares are placed against the placed cell count, and the tree's pads and
-# hold buffers add about 60% to the top's cells after them (cts-top-6), so
-# 3.2% at placement gives about 2% of the final count.
-export RSV_SPARE_PERCENT = 3.2
+# Spares are placed against the placed cell count, and the tree's pads, hold
+# buffers and repair add about a quarter to the top's cells after them
+# (637 spares were 2.61% of 24,409 cells in route-top-4 at 3.2%), so 2.5% at
+# placement gives about 2% of the final count.
+export RSV_SPARE_PERCENT = 2.5
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -15,7 +15,7 @@ set level [$block getName]
 set classes {
   spare     {spare_*}
   hold      {hold*}
-  clock     {clkbuf_* delaybuf_* clkload* cts_*}
+  clock     {clkbuf_* delaybuf_* clkload* cts_* clk_spine_* clk_pad_* clk_leaf_pad_* clk_register_pad_*}
   scan      {scan_*}
   port      {input* output*}
   repair    {rebuffer* split* wire* place* max_* load_slew* gate_clone* *_buffer}
