@@ -216,5 +216,6 @@ ci:
 # hand-off views of both revisions, and the base-layer XOR
 include mk/handoff.mk
 
-# revision B sources, bench and sign-off
+# revision B sources, bench and sign-off, and the metal-only respin
 include mk/revision_b.mk
+include mk/respin.mk

@@ -108,6 +108,34 @@ The worst drop now lies beside ``u_slc3`` at (118.7, 45.9) um and was not
 looked into. The levels check fails because SCH's own report reads FAIL on
 its slew row.
 
+The project's own checks on the same databases: the scan shift passes
+through all 52 chains (467 to 936 flops) of the top with the partitions'
+netlists, and the outline and channel targets pass. Flat timing across the
+hierarchy (``scripts/flat_timing``) reads, in the four sessions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+   * - functional, SS
+     - -372.4 ps (88 endpoints)
+     - -138.2 ps
+   * - functional, FF
+     - -191.5 ps (1 endpoint)
+     - -144.2 ps (1,226 endpoints)
+   * - shift, SS
+     - +5,396.6 ps
+     - -31.7 ps (14 endpoints)
+   * - shift, FF
+     - +5,549.9 ps
+     - -80.2 ps (47 endpoints)
+
+That run's verdict lines were lost, because it shared its log with a second
+run that stopped on the folder's lock, and its results were read from the
+run folder.
+
 Not done
 --------
 
