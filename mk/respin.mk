@@ -13,6 +13,8 @@ RESPIN_LIBERTY := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 respin_work = $(RESPIN_HOME)/$(1)/respin
 respin_base = $(RESPIN_HOME)/$(1)/results/asap7/$(1)/base
 respin_results = $(RESPIN_HOME)/$(1)/results/asap7/$(1)/revb
+respin_reports = $(RESPIN_HOME)/$(1)/reports/asap7/$(1)/revb
+respin_logs = $(RESPIN_HOME)/$(1)/logs/asap7/$(1)/revb
 respin_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(RESPIN_HOME)/$(1) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=revb
@@ -62,9 +64,19 @@ respin-rsv_slc respin-rsv_sch: respin-%:
 	RSV_ECO_PATCH=$(call respin_work,$*)/patch.v RSV_ECO_MAPPED=$(call respin_work,$*)/patch_mapped.v \
 	  RSV_ECO_SPARE_TYPES=$(call respin_work,$*)/spare_types.txt RSV_ECO_LIBS="$(call respin_cell_libs,$*)" \
 	  yosys -q -c eco/flow/map_spares.tcl -l $(call respin_work,$*)/map_spares.log
-	RSV_ECO_BASE_ODB=$(call respin_base,$*)/6_final.odb RSV_ECO_BASE_SDC=$(call respin_base,$*)/6_final.sdc \
-	  RSV_ECO_ANCHORS=$(call respin_work,$*)/anchors.txt RSV_ECO_MAPPED=$(call respin_work,$*)/patch_mapped.v \
-	  $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin.tcl RUN_LOG_NAME_STEM=5_5_respin
+
+	# A session whose router finds no pin access on an untouched net names
+	# it, and the next session rips that net as well.
+	rip="$(RSV_ECO_RIP_NETS)"; stuck=$(call respin_reports,$*)/respin_stuck_nets.txt; \
+	for attempt in 1 2 3; do \
+	  rm -f $$stuck; \
+	  RSV_ECO_RIP_NETS="$$rip" RSV_ECO_BASE_ODB=$(call respin_base,$*)/6_final.odb \
+	    RSV_ECO_BASE_SDC=$(call respin_base,$*)/6_final.sdc RSV_ECO_ANCHORS=$(call respin_work,$*)/anchors.txt \
+	    RSV_ECO_MAPPED=$(call respin_work,$*)/patch_mapped.v \
+	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin.tcl RUN_LOG_NAME_STEM=5_5_respin_$$attempt && break; \
+	  test -s $$stuck && test $$attempt -lt 3 || exit 1; \
+	  rip="$$rip $$(cat $$stuck)"; \
+	done
 
 	# the flow's own finishing steps on the respun routing
 	$(call respin_orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
@@ -85,14 +97,16 @@ respin-timing-rsv_slc respin-timing-rsv_sch: respin-timing-%:
 
 # The top's revision B database is a copy of revision A's, and its GDS is
 # streamed again with the respun partitions' GDS in place of revision A's.
-respin-rsv_top: $(addprefix $(REVISION_B_VIEW_DIR)/,rsv_slc.lef rsv_sch.lef)
+# The stream reads the partitions' abstracts that the top was built on,
+# which a respin leaves as they are (same pins, every routing layer bloated).
+respin-rsv_top:
 	@test -s $(call respin_base,rsv_top)/6_final.odb || { echo "FAIL respin rsv_top: no routed revision A database in $(call respin_base,rsv_top)"; exit 1; }
 	@for level in rsv_slc rsv_sch; do \
 	  test -s $(call respin_results,$$level)/6_final.gds || { echo "FAIL respin rsv_top: no respun GDS of $$level"; exit 1; }; \
 	done
-	mkdir -p $(call respin_results,rsv_top)
+	mkdir -p $(call respin_results,rsv_top) $(call respin_logs,rsv_top)
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp $(call respin_base,rsv_top)/$$file $(call respin_results,rsv_top)/$$file || exit 1; \
 	done
-	$(call respin_orfs,rsv_top) VIEW_DIR=$(CURDIR)/$(REVISION_B_VIEW_DIR) \
+	$(call respin_orfs,rsv_top) VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR) \
 	  ADDITIONAL_GDS='$(foreach level,rsv_slc rsv_sch,$(call respin_results,$(level))/6_final.gds)' do-gds

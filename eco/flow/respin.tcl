@@ -485,7 +485,17 @@ puts $report_file [join $report "\n"]
 close $report_file
 
 # Rip the wires of every net whose pins changed and route them again. The
-# tie nets of the spares taken are among them.
+# tie nets of the spares taken are among them, and so are the nets that an
+# earlier session's router found no pin access for.
+if {[info exists ::env(RSV_ECO_RIP_NETS)]} {
+  foreach name $::env(RSV_ECO_RIP_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      fail "no net $name to rip"
+    }
+    lappend touched $net
+  }
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
@@ -501,38 +511,31 @@ if {[env_var_equals SKIP_DETAILED_ROUTE 1]} {
   utl::warn FLW 994 "detailed routing skipped: the rerouted nets have no wires"
 } else {
   # The router can stop on a pin of a net that the respin did not touch, for
-  # which it finds no access point next to the new wires (DRT-1231). That
-  # net's wires are ripped as well, and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/respin_drc.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
+  # which it finds no access point next to the new wires (DRT-1231). Those
+  # nets are written out, and the next session rips them as well. A second
+  # route in the same session reached 5,071 violations in its first pass,
+  # where the first route had 185.
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/respin_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
     set stuck {}
     foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        fail "no instance for the pin $pin of DRT-1231"
-      }
-      set net [pin_net $inst [string range $pin [expr {$split + 1}] end]]
-      if {$net ne "NULL"} {
-        lappend stuck $net
-      }
-    }
-    if {[llength $stuck] == 0 || $attempt == 3} {
-      fail "detailed routing stopped: $message"
-    }
-    utl::warn FLW 989 "attempt $attempt: [llength $stuck] nets without pin access, [join [lmap net $stuck {$net getName}] {, }], ripped and routed again"
-    global_route -start_incremental
-    foreach net [lsort -unique $stuck] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$inst ne "NULL"} {
+        set net [pin_net $inst [string range $pin [expr {$split + 1}] end]]
+        if {$net ne "NULL"} {
+          lappend stuck [$net getName]
+        }
       }
     }
-    global_route -end_incremental
+    if {[llength $stuck] > 0} {
+      set stuck_file [open $::env(REPORTS_DIR)/respin_stuck_nets.txt w]
+      puts $stuck_file [lsort -unique $stuck]
+      close $stuck_file
+    }
+    fail "detailed routing stopped ($message), nets without pin access: [lsort -unique $stuck]"
   }
   if {![design_is_routed]} {
     fail "the respin left unrouted nets"
