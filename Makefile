@@ -2,6 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
+# The placer, the router and the repair give the same result only at the same
+# thread count, so each level's flow runs at a pinned count.
+THREADS_rsv_slc ?= 8
+THREADS_rsv_sch ?= 8
+THREADS_rsv_top ?= 8
 export TMPDIR ?= /tmp
 
 PARTITIONS := rsv_slc rsv_sch
@@ -15,7 +20,7 @@ flow_dir = build/flow/$(1)
 results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco/route_eco.tcl \
+  NUM_CORES=$(or $(THREADS_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE)' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco/route_eco.tcl \
   $(if $(filter rsv_top,$(1)),VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR))
 
 rtl_dirs = common $(if $(filter rsv_top,$(1)),slc sch top,$(patsubst rsv_%,%,$(1)))

@@ -17,7 +17,7 @@ respin_reports = $(RESPIN_HOME)/$(1)/reports/asap7/$(1)/revb
 respin_logs = $(RESPIN_HOME)/$(1)/logs/asap7/$(1)/revb
 respin_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(RESPIN_HOME)/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=revb
+  NUM_CORES=$(or $(THREADS_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=revb
 
 # The kit's clock gate and the SRAM are black boxes in the cone netlists.
 # The patch is mapped with the slow corner's views of the spare types.

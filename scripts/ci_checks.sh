@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
 export NUM_CORES=4
+export THREADS_rsv_slc=4 THREADS_rsv_sch=4 THREADS_rsv_top=4
 export PLACED=3_3_place_gp
 # The top's synthesis reads the partitions' views. CI writes them from the
 # placed partitions, since the clock-tree databases that the top's own flow

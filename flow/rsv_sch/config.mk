@@ -43,15 +43,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/common/detail_place.tcl
 export RSV_SCAN_CHAINS = 8
 # Spares are counted against the final cell count, about a tenth above the
 # count at global placement. Some groups sit next to the pick unit, where
-# revision B adds the third-last channel check.
+# revision B adds the third-last channel check: centred on the blocked-channel
+# mask and the last-pick registers that its patch drives and reads, since the
+# whole unit's middle lies 28 um from them (respin trial).
 export RSV_SPARE_PERCENT = 2.2
-export RSV_SPARE_NEAR = u_pick.* 6
+export RSV_SPARE_NEAR = u_pick.blocked* 6 u_pick.last_* 3
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/common/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Sign-off read design-rule slew 1.5 ps over the library's limit at FF on a
+# net of 72 loads that the flow's extraction read about 20 ps lower, so
+# repair keeps a tenth below the limit.
+export SLEW_MARGIN = 10
 # Sign-off read the routed SCH 7 ps worse than the flow's last report did,
 # so repair aims 15 ps above zero.
 export SETUP_SLACK_MARGIN = 15
