@@ -83,11 +83,16 @@ the south edge has none. Pin shapes are 0.024 um wide and reach
      - M4
      - 332
      - y = 101.3 to 273.5 um, the height of ``u_sch``
-   * - ``clk``, ``rst_n``, ``cmd_*``, ``rsp_*``, ``scan_*``
+   * - ``rst_n``, ``cmd_*``, ``rsp_*``, ``scan_in``, ``scan_out``
      - north
      - M5
-     - 303
+     - 301
      - x = 197.1 to 252.5 um, east of the slice column
+   * - ``clk``, ``scan_en``
+     - north
+     - M5
+     - 2
+     - x = 1 to 39.5 um, above the west strip
    * - ``VDD``, ``VSS``
      - whole die
      - M9
@@ -96,8 +101,7 @@ the south edge has none. Pin shapes are 0.024 um wide and reach
 
 The edge and layer of every pin group are fixed by the floorplan. The exact
 pin positions come from the pin placer and can move in each run, so the chip
-should route to them from the abstract rather than from this table. ``clk``
-was at x = 242.9 um in ``route-top-3``.
+should route to them from the abstract rather than from this table.
 
 The closure runs keep the outline a rectangle of at most 95,310 um2, 1.4 to
 1.6 times as tall as it is wide, with the same pin edges and layers.

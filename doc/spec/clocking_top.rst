@@ -1,22 +1,36 @@
 Top clock tree
 --------------
 
-``clk`` enters on the north edge near the north-east corner. The top's own
-registers and its 15 clock gates get their tree from the tree builder, and
-the five partitions get a spine of their own, because the builder balanced
-them against the top's flops without their internal insertion delay (394 ps
-of spread at SS in ``route-top-3``).
+``clk`` and ``scan_en`` enter on the north edge above the west strip, where
+most of their loads lie. Over a partition the top has no rows, so a buffer
+placed there is moved into a channel by legalization and its wires detour.
+Every clock buffer of the top therefore sits in a corridor: the west strip,
+the north lane above the slice column, the mux channel between the slice
+column and ``u_sch``, and the corner above ``u_sch``.
 
-Before the builder runs, the partitions' ``clk`` pins are taken off the net
-(``flow/rsv_top/pre_cts.tcl``). After it, ``flow/rsv_top/clock_spine.tcl``
-lays ``BUFx12f`` buffers every 45 um from the clock pin west along the north
-lane and down the west strip, past the slices' ``clk`` pins on their
-north-west corners, with a branch down the write-mux channel to ``u_sch``.
+The top's registers and its 15 clock gates are split by region before the
+tree builder runs (``flow/rsv_top/pre_cts.tcl``): the west strip, the corner
+above ``u_sch`` and the mux channel. Each region's sinks hang on a
+``BUFx12f`` root at their middle, and the builder makes one tree per region
+inside it, with leaf clusters of at most 16 sinks within 25 um. Each clock
+gate is moved to the middle of its registers and sized to ``ICGx4`` first,
+since the gates drove their branches from up to 130 um away. The five
+partitions' ``clk`` pins are taken off the net, because the builder would
+balance them against the top's flops without their own insertion delay.
 
-Each partition is then balanced so that its flops see the same clock as the
-top's registers. A partition's arrival is the arrival at its ``clk`` pin plus
-its own insertion delay, the mean of the minimum and maximum clock-tree arcs
-of the pin in its timing view:
+After the tree, ``flow/rsv_top/clock_spine.tcl`` lays ``BUFx12f`` buffers
+every 45 um from the clock pin in two trunks: one down the west strip past
+the slices' ``clk`` pins on their north-west corners, and one east along the
+north lane and down the mux channel to ``u_sch`` and the mux channel's
+region root. Every partition pin, region root and landing gate is a tap on
+the nearest trunk buffer, joined through a branch along the corridors where
+it is more than 30 um away.
+
+Each tap is then balanced so that the flops below it see the same clock. A
+tap's arrival is the arrival at its pin plus the delay below it: for a
+partition, its own insertion delay, the mean of the minimum and maximum
+clock-tree arcs of the pin in its timing view, and for a region root or a
+landing gate, the mean arrival of its registers measured from its pin.
 
 .. list-table::
    :header-rows: 1
@@ -35,28 +49,17 @@ of the pin in its timing view:
      - 180.9 ps
      - 153.1 ps
 
-The far slice, ``u_slc3``, is about 480 um of spine from the clock pin, so it
-sees about 430 ps at its pin before its own 266 ps. The registers' tree is
-therefore delayed at its root by a chain of ``BUFx4`` stages until the latest
-partition is slightly early, and every partition is then padded with
-``BUFx4`` stages next to its pin until it lies within half a stage of the
-registers' mean. The offsets are averaged over SS and FF, because a pad
-stage shrinks more at FF (about 14 ps against 25 ps at SS) than a partition's
-own tree does.
-
-The builder's tree for the top's registers is balanced at its upper levels,
-but the registers lie in narrow bands between the partitions, and some
-leaves hang from their parent at the end of a wire over 100 um long. Each
-leaf whose registers are early against the 90th percentile of the leaves is
-padded with ``BUFx4`` stages at its input, measured again and corrected in
-up to three rounds. Before that, clock wires over 50 um get repeaters
-(``repair_clock_nets``). A repeater that falls over a partition is moved
-into a channel by legalization, and its wires then run far longer than the
-balance assumed, which is the weakness of the present tree.
+Every tap is padded with ``BUFx4`` stages next to its pin up to the latest
+tap, measured again and corrected in up to four rounds. The offsets are
+averaged over SS and FF, because a pad stage shrinks more at FF (about 14 ps
+against 25 ps at SS) than a partition's own tree does. Inside each region,
+every leaf whose registers are early against the 90th percentile of the
+region's leaves is padded the same way at its input before the taps are
+balanced.
 
 The L2 landing registers are the exception. Their inputs have a minimum
-delay of 0 at the registers' mean, so the four landing gates come off the
-builder's tree onto the spine and are padded to arrive 20 ps ahead of the
+delay of 0 at the registers' mean, so the four landing gates come off their
+region's tree onto the spine and are padded to arrive 20 ps ahead of the
 mean. Their setup budget of 424 ps leaves far more than that.
 
 Plan and budget
@@ -88,6 +91,16 @@ Scan enable
 
 The scan enable's tree is built from its loads up: ``BUFx4`` leaves of at
 most 24 loads, ``BUFx8`` levels of at most 6 above them, and a ``BUFx8`` root
-at the centroid of the last level. The port buffer reaches the root through
-repeaters every 50 um, so no buffer drives a wire across the die. The
-partitions build theirs the same way.
+at the centroid of the last level. The partitions build theirs that way.
+At the top the loads are first split by the same regions as the clock's, and
+each region gets its own tree, fed from the port's buffer through ``BUFx8``
+repeaters every 50 um along the corridors.
+
+Wires to the partitions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Two-pin nets between a partition pin and a port, a port's buffer or
+another partition's pin, longer than 60 um, get ``BUFx6f`` repeaters every
+50 um along the corridors after global placement, so that no such wire
+crosses the slice column unbuffered. The scan ports' wires to the
+partitions are among them.

@@ -84,16 +84,30 @@ export RSV_SPARE_PERCENT = 2.5
 
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
-# The builder makes the registers' tree alone; the partitions get a spine of
-# their own after it, balanced on their views' insertion delay.
+# The builder makes the registers' trees alone, one per region; the
+# partitions and the region roots get a spine of their own after it, balanced
+# on their views' insertion delay and the regions' own.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_spine.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
-# The tree's long branches across the die are buffered every 40 um, since
-# unbuffered runs carried delay that the tree builder did not see (a free
-# leaf 156 ps after its parent in route-top-2).
+# Sign-off read 11 gate outputs up to 99 fF against the library's 92.2 fF
+# and slew over 0.32 ns where the flow's extraction had them inside, so
+# design-rule repair keeps a margin below both (signoff-top-2).
+export CAP_MARGIN = 15
+export SLEW_MARGIN = 10
+# The tree's long branches are buffered every 40 um, since unbuffered runs
+# carried delay that the tree builder did not see (a free leaf 156 ps after
+# its parent in route-top-2). The builder makes one tree per region
+# (pre_cts.tcl), each inside its corridor.
 export CTS_BUF_DISTANCE = 40
+# The landing registers of one port lie in a column along the slices' west
+# edges, and the builder's default clusters joined 17 of them over 134 um on
+# one leaf (100 ps of slew at the registers in cts-top-8). Clusters of at
+# most 16 sinks within 25 um brought that to 65 ps and the hold buffers after
+# the tree from 2,421 to 626 (cts-top-9a and 9b).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 
 # final report and GDS, with the partitions' own GDS merged in; the bank
 # macro inside the slice has no layout in the kit
@@ -107,12 +121,10 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 # router rather than stopping the flow, in the incremental routes after
 # repair as well (global_route.tcl).
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
-# The flow's repair after global routing is skipped at the top. With the
-# tree of route-top-4 its hold pass read -233 ps at the write mux's and the
-# L2 request units' gated registers (1,530 endpoints) and gained a few ps a
-# minute, while a session of our own on the same global routes read -45 ps
-# at worst and +12.6 ps on the same path. The top's own step repairs design
-# rules and setup only, and hold stays as the tree's repair left it.
+# The top balances its clock again on the global routes before it repairs
+# design rules, setup and hold (global_route_balance.tcl), since the balance
+# made at placement parasitics did not hold there (grt-top-10). The flow's
+# own repair would run ahead of that step, so it is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route_balance.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -15,10 +15,10 @@ set level [$block getName]
 set classes {
   spare     {spare_*}
   hold      {hold*}
-  clock     {clkbuf_* delaybuf_* clkload* cts_* clk_spine_* clk_pad_* clk_leaf_pad_* clk_register_pad_*}
+  clock     {clkbuf_* delaybuf_* clkload* cts_* clk_spine_* clk_pad_* clk_leaf_pad_* clk_register_pad_* clk_region_*}
   scan      {scan_*}
   port      {input* output*}
-  repair    {rebuffer* split* wire* place* max_* load_slew* gate_clone* *_buffer}
+  repair    {rebuffer* split* wire* place* max_* load_slew* gate_clone* *_buffer feed_*}
 }
 set order {flops logic spare hold clock scan port repair physical macros}
 foreach class $order {

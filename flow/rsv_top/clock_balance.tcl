@@ -1,0 +1,285 @@
+# Balance of the top's clock: pad stages at the leaves and at the spine's taps
+
+# The estimate of parasitics and the edit around each round of pads differ
+# between the tree step (placement) and global routing.
+set ::rsv_estimate {estimate_parasitics -placement}
+set ::rsv_edit_begin {list}
+set ::rsv_edit_end {detailed_placement}
+
+proc rsv_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Moves a pin behind `count` pad buffers placed next to it
+proc rsv_pad {master stem count iterms} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  lassign [rsv_pin_center [lindex $iterms 0]] x y
+  set start 0
+  while {[$block findInst "${stem}_$start"] ne "NULL"} {
+    incr start
+  }
+  for {set index $start} {$index < $start + $count} {incr index} {
+    set net [rsv_add_buffer $master "${stem}_$index" $x $y $net]
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Takes the last `count` pad buffers of a chain off again
+proc rsv_unpad {stem count} {
+  set block [ord::get_db_block]
+  set last 0
+  while {[$block findInst "${stem}_$last"] ne "NULL"} {
+    incr last
+  }
+  for {set index [expr {$last - 1}]} {$index >= max(0, $last - $count)} {incr index -1} {
+    set buffer [$block findInst "${stem}_$index"]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+
+# Offsets of each tap (its pin arrival plus the latency below it, less its
+# target), averaged over the corners, in ps. A tap is a partition's clock
+# pin, a landing gate's or a region root's. The registers' mean is printed
+# beside them.
+proc rsv_tap_offsets {taps} {
+  set block [ord::get_db_block]
+  {*}$::rsv_estimate
+  sta::worst_slack_cmd max
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![top_clock_is_register $inst] || [string match spare_* [$inst getName]]} continue
+    lappend registers [sta::find_pin "[$inst getName]/CLK"]
+  }
+  set offsets {}
+  foreach corner $::env(CORNERS) {
+    set sum 0.0
+    foreach pin $registers {
+      set sum [expr {$sum + [top_clock_pin_arrival $pin $corner]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    dict for {name tap} $taps {
+      set arrival [top_clock_pin_arrival [sta::find_pin [dict get $tap pin]] $corner]
+      set off [expr {$arrival + [dict get $tap latency $corner] - [dict get $tap target]}]
+      dict lappend offsets $name $off
+      utl::info FLW 991 [format "%s %s: pin %.1f ps, below %.1f ps, at %.1f ps, registers' mean %.1f ps" \
+        $name $corner $arrival [dict get $tap latency $corner] $off $mean]
+    }
+  }
+  set result {}
+  dict for {name values} $offsets {
+    dict set result $name [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $result
+}
+
+# Registers below a net, through clock buffers and inverters
+proc rsv_registers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[top_clock_is_register $inst]} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean arrival of registers below a tap pin, less the pin's, per corner
+proc rsv_latency_below {pin_name registers} {
+  set below {}
+  foreach corner $::env(CORNERS) {
+    set pin_arrival [top_clock_pin_arrival [sta::find_pin $pin_name] $corner]
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [top_clock_pin_arrival [sta::find_pin "[$register getName]/CLK"] $corner]}]
+    }
+    dict set below $corner [expr {$sum / [llength $registers] - $pin_arrival}]
+  }
+  return $below
+}
+
+# Mean arrival at each leaf's registers over the corners, in ps, by region
+proc rsv_leaf_means {landing_registers} {
+  set block [ord::get_db_block]
+  {*}$::rsv_estimate
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach inst [$block getInsts] {
+    if {![top_clock_is_register $inst] || [string match spare_* [$inst getName]]} continue
+    if {[dict exists $landing_registers [$inst getName]]} continue
+    set driver ""
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} continue
+    foreach corner $::env(CORNERS) {
+      dict lappend sums [$driver getName] [top_clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] $corner]
+    }
+  }
+  set means {}
+  dict for {name arrivals} $sums {
+    lassign [rsv_pin_center [[$block findInst $name] findITerm [expr {[[$block findInst $name] findITerm A] ne "NULL" ? "A" : "CLK"}]]] x y
+    dict set means [rsv_top_region $x $y] $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+# Taps of the spine: partition pins with their views' insertion delay,
+# landing gates to arrive the plan's lead early, and region roots, each with
+# the mean arrival of the registers below it
+proc rsv_collect_taps {} {
+  set block [ord::get_db_block]
+  {*}$::rsv_estimate
+  sta::worst_slack_cmd max
+  set taps {}
+  set latency [top_clock_view_latency]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$inst findITerm clk] ne "NULL"} {
+      dict set taps [$inst getName] [dict create pin [$inst getName]/clk iterm [$inst findITerm clk] \
+        latency [dict get $latency [$master getName]] target 0.0]
+    } elseif {[string match *u_landing_gate* [$inst getName]] && [string match ICG* [$master getName]]} {
+      set registers [top_clock_gated_registers $inst]
+      dict set taps [$inst getName] [dict create pin "[$inst getName]/CLK" iterm [$inst findITerm CLK] \
+        latency [rsv_latency_below "[$inst getName]/CLK" $registers] target [expr {-$::top_clock_plan_landing_lead}]]
+    } elseif {[string match clk_region_* [$inst getName]]} {
+      set registers [rsv_registers_below [[$inst findITerm Y] getNet]]
+      if {![llength $registers]} {
+        utl::error FLW 984 "clock balance: no register below [$inst getName]"
+      }
+      dict set taps [$inst getName] [dict create pin "[$inst getName]/A" iterm [$inst findITerm A] \
+        latency [rsv_latency_below "[$inst getName]/A" $registers] target 0.0]
+    }
+  }
+  return $taps
+}
+
+# Registers below the landing gates, which the leaf balance leaves out
+proc rsv_landing_registers {} {
+  set landing {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {[string match *u_landing_gate* [$gate getName]] && [string match ICG* [[$gate getMaster] getName]]} {
+      foreach register [top_clock_gated_registers $gate] {
+        dict set landing [$register getName] 1
+      }
+    }
+  }
+  return $landing
+}
+
+# Pads each leaf that is early against the 90th percentile of its region's
+# leaves. A pad stage in front of a leaf buffer drives its large input, so
+# the stage delay is larger than at a tap, and later rounds correct what one
+# pass misjudges.
+proc rsv_balance_leaves {landing_registers} {
+  set block [ord::get_db_block]
+  set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set leaf_pads 0
+  set leaf_target {}
+  for {set round 0} {$round < 3} {incr round} {
+    set region_means [rsv_leaf_means $landing_registers]
+    {*}$::rsv_edit_begin
+    set changed 0
+    dict for {region leaf_means} $region_means {
+      if {$round == 0} {
+        set ranked [lsort -real [dict values $leaf_means]]
+        dict set leaf_target $region [lindex $ranked [expr {int(0.9 * ([llength $ranked] - 1))}]]
+        dict set first_spread $region [list [lindex $ranked 0] [lindex $ranked end]]
+      }
+      dict for {name mean} $leaf_means {
+        set count [expr {int(round(([dict get $leaf_target $region] - $mean) / 19.5))}]
+        set stem "clk_leaf_pad_[regsub -all {[^A-Za-z0-9]+} $name _]"
+        if {$count > 0} {
+          set leaf [$block findInst $name]
+          set input [$leaf findITerm A]
+          if {$input eq "NULL"} {
+            set input [$leaf findITerm CLK]
+          }
+          rsv_pad $pad_master $stem $count [list $input]
+        } elseif {$count < 0 && [$block findInst ${stem}_0] ne "NULL"} {
+          rsv_unpad $stem [expr {-$count}]
+        } else {
+          continue
+        }
+        incr leaf_pads $count
+        incr changed
+      }
+    }
+    {*}$::rsv_edit_end
+    if {!$changed} break
+  }
+  set region_means [rsv_leaf_means $landing_registers]
+  dict for {region leaf_means} $region_means {
+    set ranked [lsort -real [dict values $leaf_means]]
+    utl::info FLW 997 [format "leaf balance, region %s: %d leaves from %.1f to %.1f ps, now %.1f to %.1f ps, target %.1f ps" \
+      $region [dict size $leaf_means] {*}[dict get $first_spread $region] [lindex $ranked 0] [lindex $ranked end] \
+      [dict get $leaf_target $region]]
+  }
+  utl::info FLW 998 "leaf balance: $leaf_pads pad stages"
+}
+
+# Pads every tap up to the latest one. A BUFx4 stage gives about 25 ps at
+# SS and 14 ps at FF, and the offsets are averages of the two corners; later
+# rounds add or take off stages where one round misjudged.
+proc rsv_balance_taps {taps} {
+  set block [ord::get_db_block]
+  set pad_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set stage_delay 19.5
+  set offsets [rsv_tap_offsets $taps]
+  set reference [tcl::mathfunc::max {*}[dict values $offsets]]
+  utl::info FLW 992 [format "taps from %.1f to %.1f ps, balanced to the latest" \
+    [tcl::mathfunc::min {*}[dict values $offsets]] $reference]
+  for {set round 0} {$round < 4} {incr round} {
+    {*}$::rsv_edit_begin
+    set changed 0
+    dict for {name off} $offsets {
+      set stem "clk_pad_[regsub -all {[^A-Za-z0-9]+} [string map {u_ {}} $name] _]"
+      set count [expr {int(round(($reference - $off) / $stage_delay))}]
+      if {$count < 0} {
+        set count [expr {-min(-$count, [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${stem}_*]])}]
+      }
+      if {$count > 0} {
+        rsv_pad $pad_master $stem $count [list [dict get $taps $name iterm]]
+      } elseif {$count < 0} {
+        rsv_unpad $stem [expr {-$count}]
+      }
+      if {$count != 0} {
+        utl::info FLW 993 [format "%s: %+d pad stages at %+.1f ps from the latest tap" $name $count [expr {$off - $reference}]]
+        incr changed
+      }
+    }
+    {*}$::rsv_edit_end
+    if {!$changed} break
+    set offsets [rsv_tap_offsets $taps]
+  }
+  set offsets [rsv_tap_offsets $taps]
+  utl::info FLW 994 [format "taps now from %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}[dict values $offsets]] [tcl::mathfunc::max {*}[dict values $offsets]]]
+}
