@@ -21,7 +21,10 @@ proc rsv_route_edits {} {
 rsv_balance_leaves [rsv_landing_registers]
 rsv_balance_taps [rsv_collect_taps]
 
-# repair, as the flow's own step does it
+# Repair, as the flow's own step does it. The pads came in through the
+# database, and the resizer takes the global-route parasitics as
+# inconsistent (EST-0104) until a placement estimate has reset them.
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
