@@ -347,6 +347,24 @@ the figure.
      - 0
      - 0
      - slew 0.3215 ns at FF on 10 pins, all else passes
+   * - ``route-sch-4``
+     - ``rsv_sch``
+     - GDS, timing ECO
+     - +18.2
+     - 0
+     - +7.5
+     - 0
+     - 0 (router)
+     - 57.1%, 26,510 cells, 2,087 hold cells (7.9%)
+   * - ``signoff-sch-9``
+     - ``rsv_sch``
+     - sign-off on route-sch-4
+     - +17.6
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - SIGNOFF PASS
    * - ``cts-top-4``
      - ``rsv_top``
      - clock tree (trial)
@@ -445,6 +463,9 @@ Records
   the static drop it caused.
 - ``top_rtl_comparison.rst``: the top's unpartnered reset copies in the RTL
   comparison.
+- ``sch_route_4.rst``: SCH rebuilt with a slew margin, and signed off.
+- ``top_clock_regions.rst``: the top's clock tree by region, its trials at
+  the tree and at global routing.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
