@@ -65,18 +65,40 @@ respin-rsv_slc respin-rsv_sch: respin-%:
 	  RSV_ECO_SPARE_TYPES=$(call respin_work,$*)/spare_types.txt RSV_ECO_LIBS="$(call respin_cell_libs,$*)" \
 	  yosys -q -c eco/flow/map_spares.tcl -l $(call respin_work,$*)/map_spares.log
 
-	# A session whose router finds no pin access on an untouched net names
-	# it, and the next session rips that net as well.
-	rip="$(RSV_ECO_RIP_NETS)"; stuck=$(call respin_reports,$*)/respin_stuck_nets.txt; \
-	for attempt in 1 2 3; do \
-	  rm -f $$stuck; \
-	  RSV_ECO_RIP_NETS="$$rip" RSV_ECO_BASE_ODB=$(call respin_base,$*)/6_final.odb \
-	    RSV_ECO_BASE_SDC=$(call respin_base,$*)/6_final.sdc RSV_ECO_ANCHORS=$(call respin_work,$*)/anchors.txt \
-	    RSV_ECO_MAPPED=$(call respin_work,$*)/patch_mapped.v \
-	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin.tcl RUN_LOG_NAME_STEM=5_5_respin_$$attempt && break; \
-	  test -s $$stuck && test $$attempt -lt 3 || exit 1; \
-	  rip="$$rip $$(cat $$stuck)"; \
+	# netlist edits on the base database, then the changed nets routed alone
+	RSV_ECO_BASE_ODB=$(call respin_base,$*)/6_final.odb RSV_ECO_BASE_SDC=$(call respin_base,$*)/6_final.sdc \
+	  RSV_ECO_ANCHORS=$(call respin_work,$*)/anchors.txt RSV_ECO_MAPPED=$(call respin_work,$*)/patch_mapped.v \
+	  RSV_ECO_TOUCHED=$(call respin_work,$*)/touched_nets.txt RSV_ECO_EDITED_ODB=$(call respin_work,$*)/edited.odb \
+	  $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin.tcl RUN_LOG_NAME_STEM=5_5_respin
+	openroad -python -no_splash -exit eco/flow/hold_nets.py hold --odb $(call respin_work,$*)/edited.odb \
+	  --touched $(call respin_work,$*)/touched_nets.txt --held $(call respin_work,$*)/held_nets.txt \
+	  --out $(call respin_work,$*)/held.odb
+	# Each attempt routes the changed nets alone. Violations that the router
+	# leaves, and design-rule misses that the check finds next to a respun
+	# net (the router keeps no corner or end-of-line spacing to held shapes),
+	# are kept out of the next attempt.
+	openroad -python -no_splash -exit eco/flow/pin_access.py --odb $(call respin_work,$*)/held.odb \
+	  --base $(call respin_base,$*)/6_final.odb --touched $(call respin_work,$*)/touched_nets.txt \
+	  --out $(call respin_work,$*)/held_access.odb --report $(call respin_work,$*)/pin_access.txt
+	rm -f $(call respin_work,$*)/keepouts.txt; \
+	for attempt in 1 2 3 4 5 6; do \
+	  if ! RSV_ECO_HELD_ODB=$(call respin_work,$*)/held_access.odb RSV_ECO_ROUTED_ODB=$(call respin_work,$*)/routed.odb \
+	    RSV_ECO_KEEPOUTS=$(call respin_work,$*)/keepouts.txt \
+	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/route_patch.tcl RUN_LOG_NAME_STEM=5_6_route_patch_$$attempt; then \
+	    test -s $(call respin_reports,$*)/respin_drc.rpt && test $$attempt -lt 6 || exit 1; \
+	    cat $(call respin_reports,$*)/respin_drc.rpt >> $(call respin_work,$*)/keepouts.txt; \
+	    continue; \
+	  fi; \
+	  openroad -python -no_splash -exit eco/flow/hold_nets.py release --odb $(call respin_work,$*)/routed.odb \
+	    --held $(call respin_work,$*)/held_nets.txt --out $(call respin_results,$*)/5_route.odb || exit 1; \
+	  openroad -python -no_splash -exit eco/flow/via_check.py $(call respin_base,$*)/6_final.odb \
+	    $(call respin_results,$*)/5_route.odb --report $(call respin_reports,$*)/respin_vias.txt || exit 1; \
+	  RSV_ECO_CHECK_ODB=$(call respin_results,$*)/5_route.odb RSV_ECO_TOUCHED=$(call respin_work,$*)/touched_nets.txt \
+	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin_check.tcl RUN_LOG_NAME_STEM=5_7_respin_check_$$attempt && break; \
+	  test -s $(call respin_reports,$*)/respin_violations.txt && test $$attempt -lt 6 || exit 1; \
+	  cat $(call respin_reports,$*)/respin_violations.txt >> $(call respin_work,$*)/keepouts.txt; \
 	done
+	cp $(call respin_base,$*)/6_final.sdc $(call respin_results,$*)/5_route.sdc
 
 	# the flow's own finishing steps on the respun routing
 	$(call respin_orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -120,12 +120,6 @@ proc constant {net} {
   return ""
 }
 
-# The global router follows the nets that change from here on.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-
 # free spares: outputs unconnected, gates by master, flops by role, since
 # repair may have resized a spare flop
 set free [dict create]
@@ -484,9 +478,9 @@ set report_file [open $::env(REPORTS_DIR)/respin_spares.txt w]
 puts $report_file [join $report "\n"]
 close $report_file
 
-# Rip the wires of every net whose pins changed and route them again. The
-# tie nets of the spares taken are among them, and so are the nets that an
-# earlier session's router found no pin access for.
+# Nets whose pins changed lose their wires and are routed again in the next
+# stage, with every other net held as it is. The tie nets of the spares taken
+# are among them, and so are any named in RSV_ECO_RIP_NETS.
 if {[info exists ::env(RSV_ECO_RIP_NETS)]} {
   foreach name $::env(RSV_ECO_RIP_NETS) {
     set net [$block findNet $name]
@@ -497,51 +491,16 @@ if {[info exists ::env(RSV_ECO_RIP_NETS)]} {
   }
 }
 set touched [lsort -unique $touched]
+set names {}
 foreach net $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  lappend names [$net getName]
 }
-global_route -end_incremental
-utl::info FLW 993 "[llength $touched] nets rerouted"
+set touched_file [open $::env(RSV_ECO_TOUCHED) w]
+puts $touched_file [join $names "\n"]
+close $touched_file
+utl::info FLW 993 "[llength $touched] nets to route again"
 
-# With SKIP_DETAILED_ROUTE the database keeps the patch's connections and
-# global routes only, for a quick look at placement-based timing.
-if {[env_var_equals SKIP_DETAILED_ROUTE 1]} {
-  utl::warn FLW 994 "detailed routing skipped: the rerouted nets have no wires"
-} else {
-  # The router can stop on a pin of a net that the respin did not touch, for
-  # which it finds no access point next to the new wires (DRT-1231). Those
-  # nets are written out, and the next session rips them as well. A second
-  # route in the same session reached 5,071 violations in its first pass,
-  # where the first route had 185.
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/respin_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    set stuck {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst ne "NULL"} {
-        set net [pin_net $inst [string range $pin [expr {$split + 1}] end]]
-        if {$net ne "NULL"} {
-          lappend stuck [$net getName]
-        }
-      }
-    }
-    if {[llength $stuck] > 0} {
-      set stuck_file [open $::env(REPORTS_DIR)/respin_stuck_nets.txt w]
-      puts $stuck_file [lsort -unique $stuck]
-      close $stuck_file
-    }
-    fail "detailed routing stopped ($message), nets without pin access: [lsort -unique $stuck]"
-  }
-  if {![design_is_routed]} {
-    fail "the respin left unrouted nets"
-  }
-  check_antennas -report_file $::env(REPORTS_DIR)/respin_antennas.log
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RSV_ECO_BASE_SDC) $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RSV_ECO_EDITED_ODB)
