@@ -420,6 +420,51 @@ the figure.
      - 0
      - not run
      - RTL comparison, grid and routing pass; IR 3.18%
+   * - ``cts-top-8``
+     - ``rsv_top``
+     - clock tree by region (trial)
+     - -39.1
+     - -
+     - +1.3
+     - -
+     - -
+     - 2,624 hold buffers; registers 606 to 668 ps at SS
+   * - ``cts-top-9a``
+     - ``rsv_top``
+     - clock tree by region, ICGx4 at the middle (trial)
+     - -14.5
+     - -
+     - -1.7
+     - -
+     - -
+     - 2,421 hold buffers
+   * - ``cts-top-9b``
+     - ``rsv_top``
+     - and leaf clusters of 16 in 25 um (trial)
+     - -8.5
+     - -
+     - -4.2
+     - -
+     - -
+     - 626 hold buffers; clock slew 65 ps at register pins
+   * - ``grt-top-10``
+     - ``rsv_top``
+     - global routing with the flow's repair (trial, stopped)
+     - -141.5 (global routes)
+     - -
+     - -58.7 (global routes)
+     - 0
+     - -
+     - registers spread to 519 to 684 ps at SS on the global routes
+   * - ``grt-top-11``
+     - ``rsv_top``
+     - global routing with the balance again (trial, stopped)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - balance converged, repair stopped on EST-0104
 
 Records
 -------

@@ -53,11 +53,13 @@ if [ ! -d /opt/orfs/flow ]; then
 fi
 verdict tools $missing
 
-# The slice flow through global placement and the SCH synthesis run side by side.
-make global-place-rsv_slc > "$log/flow-rsv_slc.log" 2>&1 &
+# Both partitions' flows through placement run side by side with the
+# mutants, since the top's early check needs views of both placed
+# partitions and would otherwise build them alone at the end.
+make place-rsv_slc > "$log/flow-rsv_slc.log" 2>&1 &
 slice_flow=$!
-make synth-rsv_sch > "$log/synth-rsv_sch.log" 2>&1 &
-scheduler_synthesis=$!
+make place-rsv_sch > "$log/flow-rsv_sch.log" 2>&1 &
+scheduler_flow=$!
 
 # Mutants of the three levels run beside the flow, four threads each, and
 # the top's coverage follows the slice's mutants, which finish first.
@@ -100,8 +102,8 @@ done
 echo "coverage-rsv_top: $(cat "$log/coverage-rsv_top.seconds" 2>/dev/null) s wall time"
 verdict coverage-rsv_top "$(cat "$log/coverage-rsv_top.status" 2>/dev/null || echo 1)"
 
-wait $scheduler_synthesis
-verdict synth-rsv_sch $?
+wait $scheduler_flow
+verdict flow-rsv_sch $?
 wait $slice_flow
 verdict flow-rsv_slc $?
 
