@@ -398,8 +398,8 @@ decap) and the macros are left out.
      - 3,741
    * - logic
      - 22,197
-     - 17,145
-     - 10,617
+     - 17,148
+     - 10,615
    * - port buffers
      - 1,373
      - 1,015
@@ -407,37 +407,38 @@ decap) and the macros are left out.
    * - scan enable tree
      - 459
      - 242
-     - 228
+     - 244
    * - clock tree
      - 1,451
-     - 427
-     - 1,411
+     - 429
+     - 682
    * - hold buffers
      - 687 (1.9%)
-     - 2,002 (7.6%)
-     - 3,346 (13.7%)
+     - 2,087 (7.9%)
+     - 2,969 (12.6%)
    * - other repair buffers
      - 590
-     - 779
-     - 2,649
+     - 796
+     - 2,986
    * - spares
      - 780 (2.17%)
-     - 559 (2.12%)
-     - 637 (2.61%)
+     - 559 (2.11%)
+     - 494 (2.10%)
    * - placed cells
      - 35,957
-     - 26,403
-     - 24,409
+     - 26,510
+     - 23,511
 
-With four slices the design places 194,640 cells, against the estimate
-of about 113,000 and the 143,499 of the first synthesis. The slice's and
-SCH's figures come from ``route-slc-4`` and ``route-sch-3``, the top's from
-``route-top-4`` after global routing, since its detailed routing had not
-ended (the steps after it add no cell). The top's clock class holds the
-spine, its pads and the leaf pads, and its repair class the repeaters on
-long wires, the clock's among them. SCH keeps more hold buffers than the slice, because its
-1,015 inputs have a minimum delay of 0 at the registers' mean and each one
-carries the 5% derate on both clock paths (about 25 ps at FF).
+With four slices the design places 193,849 cells, against the estimate
+of about 113,000 and the 143,499 of the first synthesis. The figures come
+from the final databases of ``route-slc-4``, ``route-sch-4`` and
+``route-top-5``. The top's clock class holds the region roots, the spine,
+its pads and the leaf pads, and its repair class the corridor repeaters on
+the wires to the partitions. SCH keeps more hold buffers than the slice,
+because its 1,015 inputs have a minimum delay of 0 at the registers' mean
+and each one carries the 5% derate on both clock paths (about 25 ps at FF).
+Of the top's hold cells, 2,332 are ``HB4xp67`` hold buffers placed at the
+tree step and the rest buffers added after global routing.
 
 RTL freeze and die outline
 --------------------------

@@ -465,6 +465,24 @@ the figure.
      - 0
      - -
      - balance converged, repair stopped on EST-0104
+   * - ``route-top-5``
+     - ``rsv_top``
+     - GDS, timing ECO
+     - +7.9 (global routes), -6.7 after the ECO
+     - -
+     - +6.1 (global routes), -54.7 routed
+     - 0
+     - 0 (router)
+     - 23,511 cells, 2,969 hold cells (12.6%)
+   * - ``signoff-top-3``
+     - ``rsv_top``
+     - sign-off with --only on route-top-5
+     - +2.0
+     - -
+     - -6.8
+     - 0
+     - not run
+     - RTL, routing, grid, levels pass; skew 71.1 ps; IR 3.18%
 
 Records
 -------
@@ -511,8 +529,11 @@ Records
 - ``sch_route_4.rst``: SCH rebuilt with a slew margin, and signed off.
 - ``top_clock_regions.rst``: the top's clock tree by region, its trials at
   the tree and at global routing.
+- ``top_route_5.rst``: the top on the regional tree, routed, and its
+  partial sign-off run.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png``.
+``rsv_top_routed.png``. ``rsv_top_clocks.png`` shows the top's clock nets
+of ``route-top-5``.

@@ -97,3 +97,64 @@ takes.
 The partitions sit 10 to 20 ps after the registers' mean at FF. The mean
 includes the 1,088 landing registers, which are 20 ps early by plan, so
 about 6 ps of that is the plan's own.
+
+Global routing
+--------------
+
+``grt-top-10`` took the settings of ``cts-top-9b`` and the corridor
+repeaters on to global routing, with the flow's own repair after it. The
+first global route had no overflow, but the repair started from -141.5 ps
+and stayed at -129 ps for over 3,000 iterations, so it was stopped. A
+session of our own on the same global routes showed why. The clock wires in
+the strip ran slower than the placement estimate, so the balance no longer
+held::
+
+    partitions from the registers' mean, SS:  -64.5 to +58.5 ps   (placement: -2.6 to +16.8)
+    all registers, SS:                        518.9 to 683.9 ps   (placement: 508.8 to 571.8)
+    clock slew at register pins:              189.9 ps            (placement: 66.1)
+
+The input ports count from the registers' mean, which moved 95 ps later,
+while the decoder's clock gate stayed put, so its enable from ``cmd_data``
+lost 110 ps. The long nets of the landing data to three or four slices ran
+mostly on M2 and M3 in the congested strip, up to 684 ps where placement
+had estimated 175 ps.
+
+The top therefore balances its leaves and taps again on the global routes,
+in its own step after global routing (``global_route_balance.tcl``), and
+repairs only after that. In ``grt-top-11`` the balance ran, but the repair
+stopped at once on ``EST-0104`` (inconsistent parasitics state), since the
+pads had come in through the database. A placement estimate before the
+global-route estimate clears that state (tried in a session of our own on
+the same database), and the step now makes one.
+
+The top's run of record, ``route-top-5``, built on the views of
+``route-slc-4`` and ``route-sch-4``, gave at the tree and at global
+routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - after the tree (placement parasitics)
+     - after global routing (global-route parasitics)
+   * - leaves, region W / NE / M
+     - 417.7 to 439.4 / 355.0 to 376.0 / 418.4 to 423.6 ps
+     - 505.1 to 524.2 / 423.0 to 443.9 / 429.0 to 433.3 ps
+   * - taps before and after their pads
+     - 272.1 to 469.9, then 466.1 to 478.4 ps
+     - 430.4 to 536.1, then 526.7 to 539.5 ps
+   * - pad stages added
+     - 62 at leaves
+     - 75 at leaves, and the taps' own
+   * - setup, hold after repair
+     - -19.5 ps, -4.3 ps
+     - +7.9 ps, +6.1 ps
+   * - hold buffers inserted
+     - 1
+     - 633
+   * - overflow
+     - -
+     - 0
+
+The repair after global routing found 710 slew violations (600 buffers),
+473 setup endpoints, from -44.4 ps, and 389 hold endpoints, from -27.7 ps.
