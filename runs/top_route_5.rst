@@ -115,6 +115,17 @@ The project's own checks on the same databases: the targets pass
 (``targets-rsv_top``: outline 1.482, channels 8.0 and 11.9 um, SLVT 9.3% at
 the top and 6.9% in all, spares 2.10%), and the scan shift passes through
 all 52 chains (467 to 936 flops) of the top with the partitions' netlists.
+Flat timing across the hierarchy (``scripts/flat_timing``, with
+``route-slc-4`` and ``route-sch-4``) fails by much less than before::
+
+    FAIL setup/func/SS: WNS -39.43 ps, TNS -903.05 ps, 144 violating endpoints
+    FAIL hold/func/FF: WNS -3.61 ps, TNS -5.41 ps, 2 violating endpoints
+    FAIL hold/shift/FF: WNS -3.61 ps, TNS -3.61 ps, 1 violating endpoints
+
+The worst setup path runs from port 0's landing valid register into the
+clock-gate enables of ``u_slc0``'s first lane, and the worst hold paths
+from the L2 return inputs into port 3's landing registers. On
+``route-top-4`` flat timing read -372.4 ps and -144.2 ps.
 
 Not done
 --------
