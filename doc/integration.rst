@@ -167,7 +167,7 @@ from the ``clk`` pin. A chip register that drives or captures an engine port
 must therefore be clocked at about the engine's insertion delay after the
 edge at the engine's ``clk`` pin. For example, with the provisional figure
 below, the chip's flop that drives ``l2_0_ret_data`` at SS must see its
-clock about 687 ps after the engine's ``clk`` pin does, and its data must
+clock about 636 ps after the engine's ``clk`` pin does, and its data must
 then reach the pin within 424 ps of that.
 
 Clock
@@ -186,17 +186,17 @@ tree drives those pins and the top's own registers.
      - ``rsv_slc``
      - ``rsv_sch``
    * - mean insertion delay to the registers
-     - 687 ps (TT 546, FF 467)
-     - 291.6 ps
-     - 239.9 ps
+     - 635.9 ps (TT 484.4, FF 396.8)
+     - 293.0 ps
+     - 240.5 ps
    * - skew at the port registers (limit 47.2 ps)
-     - 109.6 ps
-     - 32.2 ps
-     - 17.2 ps
+     - 71.1 ps
+     - 26.5 ps
+     - 23.4 ps
    * - run
-     - ``signoff-top-1``
-     - ``signoff-slc-2``
-     - ``signoff-sch-4``
+     - ``signoff-top-3``
+     - ``signoff-slc-3``
+     - ``signoff-sch-9``
 
 The top's tree spreads its arrivals over 394 ps at SS (453 to 848 ps,
 ``make targets-rsv_top`` on ``route-top-3``), which is why its port-register
