@@ -109,7 +109,10 @@ the pins to the nearest M7 straps::
     M6 118.7460 42.8490 -> M6 122.5800 42.8490   1.945e-03 A
 
 M7 straps over the partitions at half the pitch would halve that run. The
-145 slew misses were not traced to their nets.
+worst of the 145 slew misses lie on the landing data nets that run to three
+or four slices along the column's west edge, for example ``place8612``, a
+``BUFx3`` that drives three slice pins over 234 um. The corridor repeaters
+cover two-pin nets only.
 
 The project's own checks on the same databases: the targets pass
 (``targets-rsv_top``: outline 1.482, channels 8.0 and 11.9 um, SLVT 9.3% at
