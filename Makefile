@@ -87,7 +87,8 @@ VIEW_DIR := build/flow/views
 FLOW_VIEW_SOURCE ?= 6_final
 FLOW_VIEW_DIR := build/flow/views_$(FLOW_VIEW_SOURCE)
 VIEW_STAGES := 3_place 4_cts 5_route 6_final
-TOP_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(FLOW_VIEW_DIR)/$(level),.lef _slow.lib _fast.lib _typical.lib))
+TOP_VIEWS := $(foreach level,$(PARTITIONS),$(addprefix $(FLOW_VIEW_DIR)/$(level),.lef _slow.lib _fast.lib _typical.lib \
+  _slow.latency _fast.latency _typical.latency))
 stage_target = $(subst 3_place,place,$(subst 4_cts,cts,$(subst 5_route,route,$(subst 6_final,finish,$(1)))))
 newest_database = $(firstword $(shell ls -t $(foreach stage,$(VIEW_STAGES),$(call results,$(1))/$(stage).odb) 2>/dev/null))
 view_database = $(if $(VIEW_SOURCE),$(call results,$(1))/$(VIEW_SOURCE).odb,$(call newest_database,$(1)))
@@ -126,6 +127,11 @@ $(call results,rsv_sch)/$(FLOW_VIEW_SOURCE).odb:
 $(VIEW_DIR)/%.lef: $(VIEW_DIR)/%_slow.lib
 	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 $(FLOW_VIEW_DIR)/%.lef: $(FLOW_VIEW_DIR)/%_slow.lib
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+# and each corner's session the partition's mean clock arrival
+$(VIEW_DIR)/%.latency: $(VIEW_DIR)/%.lib
+	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
+$(FLOW_VIEW_DIR)/%.latency: $(FLOW_VIEW_DIR)/%.lib
 	@test -f $@ || { echo "$@ is missing: remove $< and make it again"; exit 1; }
 views-%: $(VIEW_DIR)/%.lef $(VIEW_DIR)/%_slow.lib $(VIEW_DIR)/%_fast.lib $(VIEW_DIR)/%_typical.lib ;
 views: $(addprefix views-,$(PARTITIONS))

@@ -531,6 +531,8 @@ Records
   the tree and at global routing.
 - ``top_route_5.rst``: the top on the regional tree, routed, and its
   partial sign-off run.
+- ``top_grid_partition_nodes.rst``: the top's grid sized on the slices'
+  supply nodes, from drop trials on ``route-top-5``'s database.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed

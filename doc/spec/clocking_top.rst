@@ -28,9 +28,13 @@ it is more than 30 um away.
 
 Each tap is then balanced so that the flops below it see the same clock. A
 tap's arrival is the arrival at its pin plus the delay below it: for a
-partition, its own insertion delay, the mean of the minimum and maximum
-clock-tree arcs of the pin in its timing view, and for a region root or a
-landing gate, the mean arrival of its registers measured from its pin.
+partition, its own insertion delay, and for a region root or a landing gate,
+the mean arrival of its registers measured from its pin. A partition's
+insertion delay is the mean clock arrival at its registers, which the
+session that writes each timing view records beside the Liberty file
+(``rsv_slc_slow.latency`` and so on). The view itself gives only the
+earliest and the latest register, and their middle is not the mean from
+which the partition's port budgets count.
 
 .. list-table::
    :header-rows: 1
@@ -41,26 +45,32 @@ landing gate, the mean arrival of its registers measured from its pin.
      - TT
      - FF
    * - ``rsv_slc``
-     - 266.0 ps
-     - 213.1 ps
-     - 182.7 ps
+     - 264.2 ps
+     - 208.9 ps
+     - 177.2 ps
    * - ``rsv_sch``
-     - 229.8 ps
-     - 180.9 ps
-     - 153.1 ps
+     - 225.4 ps
+     - 177.3 ps
+     - 150.3 ps
 
 Every tap is padded with ``BUFx4`` stages next to its pin up to the latest
 tap, measured again and corrected in up to four rounds. The offsets are
 averaged over SS and FF, because a pad stage shrinks more at FF (about 14 ps
-against 25 ps at SS) than a partition's own tree does. Inside each region,
-every leaf whose registers are early against the 90th percentile of the
-region's leaves is padded the same way at its input before the taps are
-balanced.
+against 25 ps at SS) than a partition's own tree does.
 
-The L2 landing registers are the exception. Their inputs have a minimum
-delay of 0 at the registers' mean, so the four landing gates come off their
-region's tree onto the spine and are padded to arrive 20 ps ahead of the
-mean. Their setup budget of 424 ps leaves far more than that.
+Before that, every leaf whose sinks span more than 20 um is split into
+groups of at most 20 um, each driven by a copy of the leaf buffer at its
+middle. The landing registers stand in columns along the slices' west edges,
+and the builder had put 16 of them over 65 um on one leaf whatever its
+cluster diameter, which gave 134 ps of clock slew at TT. Inside each region,
+and below each landing gate, every leaf whose registers are early against
+the 90th percentile of the group's leaves is then padded the same way at its
+input.
+
+The L2 landing registers are the exception among the taps. Their inputs
+have a minimum delay of 0 at the registers' mean, so the four landing gates
+come off their region's tree onto the spine and are padded to arrive 20 ps
+ahead of the mean. Their setup budget of 424 ps leaves far more than that.
 
 Plan and budget
 ~~~~~~~~~~~~~~~

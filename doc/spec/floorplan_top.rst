@@ -253,21 +253,58 @@ M7 to M9 over the whole die. M8 and M9 carry power only.
      - vertical
      - 0.544
      - 10.8
-     - whole die, to the top's M6 and to each partition's M6 supply pins
+     - west strip, to the top's M6
+   * - M7
+     - vertical
+     - 0.8
+     - 5.4
+     - east of the strip, to the top's M6 and to each partition's M6 supply
+       pins, with a VSS strap over the middle of the slice column
    * - M8
      - horizontal
-     - 1.6
-     - 10
-     - whole die, VDD centred at y = 12.5 + 10k um, VSS 5 um above
+     - 2.0
+     - 6
+     - whole die, VDD centred at y = 12.5 + 6k um, VSS 3 um above
    * - M9
      - vertical
-     - 1.6
-     - 10
-     - whole die, VDD centred at x = 12.5 + 10k um, VSS 5 um to the east
+     - 1.77
+     - 50/9
+     - whole die, VDD centred at x = 12.5 + 50k/9 um, VSS 25/9 um to the
+       east
 
-Pitches are per VDD and VSS pair. The vias from M6 to M7 use a cut pitch of
-0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the arrays
-that the grid generator makes by default break the rule deck's via spacing.
+Pitches are per VDD and VSS pair. M8 and M9 are at the rule deck's largest
+width (2 um) and its 1 um spacing for wide metal, as far as the bumps allow.
+A strap of each rail must run through every bump centre, and with the two
+rails' bumps 25 um apart in x that leaves M9 pair pitches of 50/(2k+1) um.
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a
+cut pitch of 0.114 um, because the arrays that the grid generator makes by
+default break the rule deck's via spacing.
+
+Sign-off feeds a partition's current into each of its M6 supply pins at the
+point nearest the partition's centre. The middle of the slice column lies
+19 um from the nearest VSS bumps and 6 um from VDD's, so the slices' own
+nodes set each rail's worst drop. The grid was sized on route-top-5's routed
+database with the grid alone laid again, through sign-off's drop analysis:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15
+
+   * - Grid
+     - VDD
+     - VSS
+   * - M7 10.8 um, M8 and M9 10 um (route-top-5, signoff-top-3)
+     - 2.09%
+     - 3.18%
+   * - M7 5.4 um east of the strip
+     - 1.69%
+     - 2.45%
+   * - and M8 6 um, M9 50/9 um, M7 0.8 um wide
+     - 1.25%
+     - 1.80%
+   * - and a VSS strap over the column's middle
+     - 1.52%
+     - 1.26%
 
 Bumps
 ~~~~~

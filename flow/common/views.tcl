@@ -34,6 +34,37 @@ file mkdir $::env(RSV_VIEW_DIR)
 set view $::env(RSV_VIEW_DIR)/${design}_$corner.lib
 write_timing_model -library_name ${design}_$corner $view
 
+# Mean clock arrival at the registers
+# The model gives only the earliest and the latest register, and their
+# middle lay 31 ps under the slice's mean (signoff-slc-3). The top balances
+# each partition on this mean, from which the partition's port budgets count.
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+set sum 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set times {}
+  foreach vertex [$pin vertices] {
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend times [[$paths next] arrival]
+      }
+      $paths finish
+    }
+  }
+  if {![llength $times]} continue
+  set sum [expr {$sum + ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  incr count
+}
+if {!$count} {
+  utl::error FLW 963 "no clocked register in $design"
+}
+set file [open $::env(RSV_VIEW_DIR)/${design}_$corner.latency w]
+puts $file [format "%.2f" [expr {1e12 * $sum / $count}]]
+close $file
+utl::info FLW 964 [format "%s %s: mean clock arrival %.1f ps at %d registers" $design $corner [expr {1e12 * $sum / $count}] $count]
+
 # Outputs tied inside the partition get no arc in the model, so the top would
 # see them as unconstrained endpoints. They are given the tie's constant as
 # their function, as a tie cell has in its own Liberty.

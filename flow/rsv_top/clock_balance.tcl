@@ -123,15 +123,20 @@ proc rsv_latency_below {pin_name registers} {
   return $below
 }
 
-# Mean arrival at each leaf's registers over the corners, in ps, by region
+# Mean arrival at each leaf's registers over the corners, in ps, by region,
+# and by landing gate for the landing registers
 proc rsv_leaf_means {landing_registers} {
   set block [ord::get_db_block]
+  set groups {}
   {*}$::rsv_estimate
   sta::worst_slack_cmd max
   set sums {}
   foreach inst [$block getInsts] {
     if {![top_clock_is_register $inst] || [string match spare_* [$inst getName]]} continue
-    if {[dict exists $landing_registers [$inst getName]]} continue
+    set group ""
+    if {[dict exists $landing_registers [$inst getName]]} {
+      set group [dict get $landing_registers [$inst getName]]
+    }
     set driver ""
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -139,14 +144,19 @@ proc rsv_leaf_means {landing_registers} {
       }
     }
     if {$driver eq ""} continue
+    dict set groups [$driver getName] $group
     foreach corner $::env(CORNERS) {
       dict lappend sums [$driver getName] [top_clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] $corner]
     }
   }
   set means {}
   dict for {name arrivals} $sums {
-    lassign [rsv_pin_center [[$block findInst $name] findITerm [expr {[[$block findInst $name] findITerm A] ne "NULL" ? "A" : "CLK"}]]] x y
-    dict set means [rsv_top_region $x $y] $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set region [dict get $groups $name]
+    if {$region eq ""} {
+      lassign [rsv_pin_center [[$block findInst $name] findITerm [expr {[[$block findInst $name] findITerm A] ne "NULL" ? "A" : "CLK"}]]] x y
+      set region [rsv_top_region $x $y]
+    }
+    dict set means $region $name [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   }
   return $means
 }
@@ -181,17 +191,90 @@ proc rsv_collect_taps {} {
   return $taps
 }
 
-# Registers below the landing gates, which the leaf balance leaves out
+# Registers below each landing gate, by gate. The leaf balance takes each
+# gate's leaves as a group of their own, since the gate is a tap.
 proc rsv_landing_registers {} {
   set landing {}
   foreach gate [[ord::get_db_block] getInsts] {
     if {[string match *u_landing_gate* [$gate getName]] && [string match ICG* [[$gate getMaster] getName]]} {
+      set group "landing_[regsub -all {[^0-9]+} [$gate getName] {}]"
       foreach register [top_clock_gated_registers $gate] {
-        dict set landing [$register getName] 1
+        dict set landing [$register getName] $group
       }
     }
   }
   return $landing
+}
+
+# Splits every leaf whose sinks span more than `span` along either axis into
+# groups of at most that span, each driven by a copy of the leaf buffer at
+# its middle. The landing registers stand in columns along the slices' edges,
+# and the builder put 16 of them over 65 um on one leaf (134 ps of slew at TT
+# in signoff-top-3), whatever its cluster diameter.
+proc rsv_split_leaves {span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$span * $dbu}]
+  set split 0
+  set added 0
+  foreach leaf [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+    set output [[$leaf findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks [concat [rsv_pin_center $iterm] [list $iterm]]
+      }
+    }
+    if {[llength $sinks] < 2} continue
+    set xs [lmap sink $sinks {lindex $sink 0}]
+    set ys [lmap sink $sinks {lindex $sink 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $limit} continue
+
+    # groups along the longer axis
+    set axis [expr {$height > $width ? 1 : 0}]
+    set groups {}
+    set group {}
+    set start ""
+    foreach sink [lsort -real -index $axis $sinks] {
+      set at [lindex $sink $axis]
+      if {$start ne "" && $at - $start > $limit} {
+        lappend groups $group
+        set group {}
+        set start ""
+      }
+      if {$start eq ""} {
+        set start $at
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+
+    set input [[$leaf findITerm A] getNet]
+    set master [$leaf getMaster]
+    set index 0
+    foreach group $groups {
+      set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group])}]
+      set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+      if {$index == 0} {
+        $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      } else {
+        set net [rsv_add_buffer $master "[$leaf getName]_split_$index" $x $y $input]
+        $net setSigType CLOCK
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added
+      }
+      incr index
+    }
+    incr split
+  }
+  utl::info FLW 999 "leaf split: $split leaves over $span um, $added buffers added"
 }
 
 # Pads each leaf that is early against the 90th percentile of its region's

@@ -6,8 +6,9 @@ set ::top_clock_plan_skew 25.0
 set ::top_clock_plan_slew 60.0
 set ::top_clock_plan_landing_lead 20.0
 
-# Insertion delay of each partition from its timing views, the mean of the
-# clock pin's min and max clock-tree arcs, in ps for every loaded corner
+# Insertion delay of each partition, the mean clock arrival at its
+# registers that its views record beside the Liberty, in ps for every loaded
+# corner
 proc top_clock_view_latency {} {
   set latency {}
   foreach corner $::env(CORNERS) {
@@ -19,16 +20,17 @@ proc top_clock_view_latency {} {
       if {![regexp {cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell]} continue
       set master [[ord::get_db] findMaster $cell]
       if {$master eq "NULL" || ![$master isBlock]} continue
-      set start [string first {pin("clk")} $text]
-      set values {}
-      foreach type {min_clock_tree_path max_clock_tree_path} {
-        set at [string first $type $text $start]
-        if {$start < 0 || $at < 0 || ![regexp -start $at {values\("([-0-9.]+)"\)} $text -> value]} {
-          utl::error FLW 942 "clock report: no $type arc on the clock pin of $cell in $file"
-        }
-        lappend values $value
+      set record [file rootname $file].latency
+      if {![file exists $record]} {
+        utl::error FLW 942 "clock report: no mean clock arrival for $cell beside $file"
       }
-      dict set latency $cell $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+      set channel [open $record]
+      set value [string trim [read $channel]]
+      close $channel
+      if {![string is double -strict $value]} {
+        utl::error FLW 946 "clock report: $record holds no number"
+      }
+      dict set latency $cell $corner $value
     }
   }
   return $latency

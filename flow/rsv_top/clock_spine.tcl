@@ -162,9 +162,10 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 
-# Leaf balance inside each region, then every tap up to the latest. The
-# landing gates' registers are left out of the leaves, because their taps
-# are balanced.
+# Leaves split to 20 um, balanced inside each region and below each landing
+# gate, then every tap up to the latest
+rsv_split_leaves 20
+detailed_placement
 rsv_balance_leaves [rsv_landing_registers]
 rsv_balance_taps [rsv_collect_taps]
 global_connect

@@ -93,9 +93,12 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 15
 # Sign-off read 11 gate outputs up to 99 fF against the library's 92.2 fF
 # and slew over 0.32 ns where the flow's extraction had them inside, so
-# design-rule repair keeps a margin below both (signoff-top-2).
+# design-rule repair keeps a margin below both (signoff-top-2). The return
+# trunk's bits run side by side over the column's height, and with a 10%
+# margin sign-off still read up to 0.416 ns on 145 of their drivers
+# (signoff-top-3), so the top keeps a quarter below the slew limit.
 export CAP_MARGIN = 15
-export SLEW_MARGIN = 10
+export SLEW_MARGIN = 25
 # The tree's long branches are buffered every 40 um, since unbuffered runs
 # carried delay that the tree builder did not see (a free leaf 156 ps after
 # its parent in route-top-2). The builder makes one tree per region

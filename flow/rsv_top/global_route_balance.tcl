@@ -37,6 +37,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
+# Hold buffers load the nets that the first pass repaired
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

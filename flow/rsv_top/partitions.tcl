@@ -63,6 +63,36 @@ foreach entry $slices {
   incr index
 }
 
+# Rows under the column
+# The column's foot leaves one row between the core edge and the slices'
+# halo. No strap of the grid reaches it, and the cells there drew their
+# supply along 80 um of rail (2.1% of drop on VSS in signoff-top-3), so that
+# row is cut under the column.
+set foot [expr {$column_bottom - $::env(MACRO_ROWS_HALO_Y)}]
+if { $foot - $core_bottom < 1.0 } {
+  set cut_left [expr {round(($slice_x - $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+  set cut_right [expr {round(($slice_x + $slice_width + $::env(MACRO_ROWS_HALO_X)) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] > round($foot * $dbu) } continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set west_sites [expr {($cut_left - [$box xMin]) / $step}]
+    set east_x [expr {[$box xMin] + (($cut_right - [$box xMin] + $step - 1) / $step) * $step}]
+    set east_sites [expr {([$box xMax] - $east_x) / $step}]
+    odb::dbRow_destroy $row
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+    }
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_sites $step
+    }
+    utl::info FLW 905 "row $name cut under the slice column"
+  }
+}
+
 # SCH across the write-mux channel from the column, centred on it
 set sch_x [snap_up [expr {$slice_x + $slice_width + $::env(TOP_MUX_CHANNEL)}] $x_grid]
 set sch_y [snap_down [expr {$column_bottom + ($column_height - $sch_height) / 2}] $y_grid]

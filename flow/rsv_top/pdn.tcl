@@ -6,8 +6,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array on M9: VDD bumps at (12.5 + 50i, 12.5 + 50j) um and VSS bumps at
-# (37.5 + 50i, 37.5 + 50j) um. The M8 and M9 straps are laid so that a strap
-# of the right net runs through the centre of every bump.
+# (37.5 + 50i, 37.5 + 50j) um. The M9 straps are laid so that a strap of the
+# right net runs through the centre of every bump.
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
@@ -70,24 +70,51 @@ foreach lower $partitions {
   }
 }
 
-# Whole die: M7 over the partitions, M8 and M9 to the bumps
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-
+# M7 in the west strip
 # The strip's M6 straps end at the slice column's halo, where the regular M7
 # pitch leaves the nearest VDD strap 8.7 um inside the strip. The buffers at
 # the strip's east edge then drew their VDD along that much M6, so a VSS and
 # a VDD strap on M7 run just inside the edge.
-set column_west [lindex [lsort -real [lmap inst $partitions {expr {[[$inst getBBox] xMin] / $dbu}}]] 0]
+set column_box ""
+foreach inst $partitions {
+  if {[[$inst getMaster] getName] eq "rsv_slc"} {
+    set column_box [$inst getBBox]
+  }
+}
+set column_west [expr {[$column_box xMin] / $dbu}]
 set strip_east [expr {$column_west - $::env(MACRO_ROWS_HALO_X)}]
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.856 -pitch 10.8 -number_of_straps 1 \
+set m7_width 0.544
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {5.4 - $m7_width}] -pitch 10.8 -offset 2.7 \
+  -number_of_straps [expr {int(($strip_east - 2.2 - $core_left - 2.7) / 10.8)}]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.856 -pitch 10.8 -number_of_straps 1 \
   -offset [expr {$strip_east - 2.2 - $core_left}] -starts_with GROUND
 
-# M8 and M9 straps are as wide as the LEF allows. At 1.6 um the strip's
-# busiest rows had lost 5 mV in the mesh above their own grid.
-set strap_width 2.0
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing [expr {5 - $strap_width}] -pitch 10 \
+# M7 over the partitions and the channels east of the strip
+# Sign-off feeds a partition's current into each of its M6 supply pins at the
+# point nearest the partition's centre. At 10.8 um per net that current ran
+# up to 3.8 um along a 0.288 um pin to the nearest M7 strap, and half of the
+# slices' 3.2% drop on VSS lay in that piece of M6 (signoff-top-3). East of
+# the strip each net therefore gets a 0.8 um strap every 5.4 um, phased so
+# that a VSS strap runs over the middle of the slice column, since the
+# column's middle is 19 um from the nearest VSS bumps and 6 um from VDD's.
+set column_middle [expr {([$column_box xMin] + [$column_box xMax]) / 2.0 / $dbu}]
+set m7_column_width 0.8
+set m7_first [expr {$column_middle - $core_left - 5.4 * floor(($column_middle - $strip_east - 1.0) / 5.4)}]
+set core_width [expr {[$core xMax] / $dbu - $core_left}]
+add_pdn_stripe -grid top -layer M7 -width $m7_column_width -spacing [expr {2.7 - $m7_column_width}] -pitch 5.4 \
+  -offset $m7_first -starts_with GROUND \
+  -number_of_straps [expr {int(($core_width - $m7_first - 2.7 - $m7_column_width) / 5.4) + 1}]
+
+# M8 and M9
+# Both are as wide as the rule deck allows (2 um), at its 1 um spacing for
+# wide metal. M8 carries no signals and is laid at that limit. The bumps land
+# on M9, so a strap of the right net must run through every bump centre,
+# which with bumps 25 um apart allows pair pitches of 50/(2k+1) um. With
+# both at 10 um the slices' middle still read 2.45% on VSS after the M7
+# change, so M9 takes 50/9 um (trials on route-top-5's database).
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 \
   -offset [expr {$bump_first - $core_bottom}] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing [expr {5 - $strap_width}] -pitch 10 \
+add_pdn_stripe -grid top -layer M9 -width 1.77 -spacing [expr {50.0 / 18 - 1.77}] -pitch [expr {50.0 / 9}] \
   -offset [expr {$bump_first - $core_left}] -starts_with POWER
 
 # V6 and V8 get wider cut pitches than pdngen's default arrays, which break
