@@ -137,13 +137,19 @@ proc rsv_leaf_means {landing_registers} {
     if {[dict exists $landing_registers [$inst getName]]} {
       set group [dict get $landing_registers [$inst getName]]
     }
+    # A driver that also feeds clock buffers is not a leaf, and a pad in
+    # front of it would move its whole branch.
     set driver ""
+    set branch 0
     foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && ![top_clock_is_register [$iterm getInst]] \
+        && ![string match clkload* [[$iterm getInst] getName]]} {
+        set branch 1
       }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || $branch} continue
     dict set groups [$driver getName] $group
     foreach corner $::env(CORNERS) {
       dict lappend sums [$driver getName] [top_clock_pin_arrival [sta::find_pin "[$inst getName]/CLK"] $corner]
@@ -206,62 +212,96 @@ proc rsv_landing_registers {} {
   return $landing
 }
 
-# Splits every leaf whose sinks span more than `span` along either axis into
-# groups of at most that span, each driven by a copy of the leaf buffer at
-# its middle. The landing registers stand in columns along the slices' edges,
-# and the builder put 16 of them over 65 um on one leaf (134 ps of slew at TT
-# in signoff-top-3), whatever its cluster diameter.
+# Register groups of at most `span` along the longer axis of their spread
+proc rsv_register_groups {sinks limit} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$height > $width ? 1 : 0}]
+  set groups {}
+  set group {}
+  set start ""
+  foreach sink [lsort -real -index $axis $sinks] {
+    set at [lindex $sink $axis]
+    if {$start ne "" && $at - $start > $limit} {
+      lappend groups $group
+      set group {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $at
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  return $groups
+}
+
+proc rsv_group_middle {group} {
+  set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group])}]
+  set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+  return [list $x $y]
+}
+
+# Leaves of at most `span` um. The builder hung some registers straight on
+# an upper buffer of the tree, one stage ahead of their neighbours under
+# leaves (port 0's landing registers, 71 ps early in signoff-top-3), and put
+# up to 16 registers over 65 um on one leaf (134 ps of slew at TT). Registers
+# on an upper buffer get leaves of their own below it, and a leaf whose
+# sinks spread further is split into copies of itself at each group's
+# middle.
 proc rsv_split_leaves {span} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set limit [expr {$span * $dbu}]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
   set split 0
+  set moved 0
   set added 0
-  foreach leaf [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$leaf getName]]} continue
-    set output [[$leaf findITerm Y] getNet]
-    set sinks {}
+  foreach driver [$block getInsts] {
+    if {![string match clkbuf_* [$driver getName]] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set output [[$driver findITerm Y] getNet]
+    set registers {}
+    set others 0
     foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks [concat [rsv_pin_center $iterm] [list $iterm]]
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[top_clock_is_register $inst]} {
+        lappend registers [concat [rsv_pin_center $iterm] [list $iterm]]
+      } elseif {![string match clkload* [$inst getName]]} {
+        incr others
       }
     }
-    if {[llength $sinks] < 2} continue
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {max($width, $height) <= $limit} continue
+    if {![llength $registers]} continue
+    set master [$driver getMaster]
+    set groups [rsv_register_groups $registers $limit]
 
-    # groups along the longer axis
-    set axis [expr {$height > $width ? 1 : 0}]
-    set groups {}
-    set group {}
-    set start ""
-    foreach sink [lsort -real -index $axis $sinks] {
-      set at [lindex $sink $axis]
-      if {$start ne "" && $at - $start > $limit} {
-        lappend groups $group
-        set group {}
-        set start ""
+    if {$others} {
+      set index 0
+      foreach group $groups {
+        lassign [rsv_group_middle $group] x y
+        set net [rsv_add_buffer $master "[$driver getName]_leaf_$index" $x $y $output]
+        $net setSigType CLOCK
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr index
+        incr added
       }
-      if {$start eq ""} {
-        set start $at
-      }
-      lappend group $sink
+      incr moved [llength $registers]
+      continue
     }
-    lappend groups $group
 
-    set input [[$leaf findITerm A] getNet]
-    set master [$leaf getMaster]
+    if {[llength $groups] < 2} continue
+    set input [[$driver findITerm A] getNet]
     set index 0
     foreach group $groups {
-      set x [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group])}]
-      set y [expr {int([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group])}]
+      lassign [rsv_group_middle $group] x y
       if {$index == 0} {
-        $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       } else {
-        set net [rsv_add_buffer $master "[$leaf getName]_split_$index" $x $y $input]
+        set net [rsv_add_buffer $master "[$driver getName]_split_$index" $x $y $input]
         $net setSigType CLOCK
         foreach sink $group {
           set iterm [lindex $sink 2]
@@ -274,7 +314,7 @@ proc rsv_split_leaves {span} {
     }
     incr split
   }
-  utl::info FLW 999 "leaf split: $split leaves over $span um, $added buffers added"
+  utl::info FLW 999 "leaves: $split split to $span um, $moved registers off upper buffers, $added buffers added"
 }
 
 # Pads each leaf that is early against the 90th percentile of its region's
