@@ -130,8 +130,19 @@ clock-gate enables of ``u_slc0``'s first lane, and the worst hold paths
 from the L2 return inputs into port 3's landing registers. On
 ``route-top-4`` flat timing read -372.4 ps and -144.2 ps.
 
-Not done
---------
+Full sign-off
+-------------
 
-DRC, LVS, the bench on the netlist, mutants, coverage, power and the other
-checks of a full sign-off were not run on this build.
+A full sign-off run on the same databases (``signoff-top-4``, ``-j 6``,
+about two hours, 97 minutes of it in DRC) passed every check outside the
+four open ones::
+
+    PASS  lvs          7 of 7 items passed, 1988 s
+    PASS  mutants      2 of 2 items passed, 2913 s
+    PASS  drc          3 of 3 items passed, 5805 s
+    SIGNOFF FAIL rsv_top (not signed off): 25 passed; failed: record; open: ir, slack, clocks, electrical; ...
+
+DRC, LVS, the RTL and gate-level benches, mutants, coverage, equivalence,
+power, placement, macros, constraints and exceptions pass. ``record``
+failed because ``runs/signoff.csv`` still held ``route-top-4``'s figures,
+since no run of this build was made with ``--record``.
