@@ -37,6 +37,7 @@ respin-rsv_slc respin-rsv_sch: respin-%:
 	@test -s $(call respin_base,$*)/6_final.odb || { echo "FAIL respin $*: no routed revision A database in $(call respin_base,$*)"; exit 1; }
 	@test -n "$(RESPIN_PATCHES)" || { echo "FAIL respin $*: no RTL patch under eco/rtl"; exit 1; }
 	rm -rf $(call respin_work,$*)
+	rm -f $(call respin_results,$*)/5_route.* $(call respin_results,$*)/6_*
 	mkdir -p $(call respin_work,$*)
 	cp -r rtl $(call respin_work,$*)/rtl
 	for change in $(RESPIN_PATCHES); do patch -s -p1 --fuzz=0 -d $(call respin_work,$*) < $$change || exit 1; done
@@ -70,33 +71,35 @@ respin-rsv_slc respin-rsv_sch: respin-%:
 	  RSV_ECO_ANCHORS=$(call respin_work,$*)/anchors.txt RSV_ECO_MAPPED=$(call respin_work,$*)/patch_mapped.v \
 	  RSV_ECO_TOUCHED=$(call respin_work,$*)/touched_nets.txt RSV_ECO_EDITED_ODB=$(call respin_work,$*)/edited.odb \
 	  $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin.tcl RUN_LOG_NAME_STEM=5_5_respin
-	openroad -python -no_splash -exit eco/flow/hold_nets.py hold --odb $(call respin_work,$*)/edited.odb \
-	  --touched $(call respin_work,$*)/touched_nets.txt --held $(call respin_work,$*)/held_nets.txt \
-	  --out $(call respin_work,$*)/held.odb
-	# Each attempt routes the changed nets alone. Violations that the router
-	# leaves, and design-rule misses that the check finds next to a respun
-	# net (the router keeps no corner or end-of-line spacing to held shapes),
-	# are kept out of the next attempt.
-	openroad -python -no_splash -exit eco/flow/pin_access.py --odb $(call respin_work,$*)/held.odb \
-	  --base $(call respin_base,$*)/6_final.odb --touched $(call respin_work,$*)/touched_nets.txt \
-	  --out $(call respin_work,$*)/held_access.odb --report $(call respin_work,$*)/pin_access.txt
-	rm -f $(call respin_work,$*)/keepouts.txt; \
-	for attempt in 1 2 3 4 5 6; do \
-	  if ! RSV_ECO_HELD_ODB=$(call respin_work,$*)/held_access.odb RSV_ECO_ROUTED_ODB=$(call respin_work,$*)/routed.odb \
-	    RSV_ECO_KEEPOUTS=$(call respin_work,$*)/keepouts.txt \
-	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/route_patch.tcl RUN_LOG_NAME_STEM=5_6_route_patch_$$attempt; then \
-	    test -s $(call respin_reports,$*)/respin_drc.rpt && test $$attempt -lt 6 || exit 1; \
-	    cat $(call respin_reports,$*)/respin_drc.rpt >> $(call respin_work,$*)/keepouts.txt; \
-	    continue; \
-	  fi; \
+	# The router keeps no corner or end-of-line spacing to the shapes of
+	# special nets, which is how the other nets are held, so the check finds
+	# such misses once every net is plain again. Each later attempt holds
+	# every net that came out clean and routes again both nets of each miss,
+	# and the nets of any violation that the router left.
+	cp $(call respin_work,$*)/touched_nets.txt $(call respin_work,$*)/route_1.txt
+	cp $(call respin_work,$*)/touched_nets.txt $(call respin_work,$*)/rerouted.txt
+	start=$(call respin_work,$*)/edited.odb; \
+	for attempt in 1 2 3 4 5 6 7 8 9 10; do \
+	  openroad -python -no_splash -exit eco/flow/hold_nets.py hold --odb $$start \
+	    --route $(call respin_work,$*)/route_$$attempt.txt --held $(call respin_work,$*)/held_nets.txt \
+	    --out $(call respin_work,$*)/held.odb || exit 1; \
+	  openroad -python -no_splash -exit eco/flow/pin_access.py --odb $(call respin_work,$*)/held.odb \
+	    --base $(call respin_base,$*)/6_final.odb --route $(call respin_work,$*)/route_$$attempt.txt \
+	    --changed $(call respin_work,$*)/touched_nets.txt --out $(call respin_work,$*)/held_access.odb \
+	    --report $(call respin_work,$*)/pin_access_$$attempt.txt || exit 1; \
+	  RSV_ECO_HELD_ODB=$(call respin_work,$*)/held_access.odb RSV_ECO_ROUTED_ODB=$(call respin_work,$*)/routed.odb \
+	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/route_patch.tcl RUN_LOG_NAME_STEM=5_6_route_patch_$$attempt || exit 1; \
 	  openroad -python -no_splash -exit eco/flow/hold_nets.py release --odb $(call respin_work,$*)/routed.odb \
-	    --held $(call respin_work,$*)/held_nets.txt --out $(call respin_results,$*)/5_route.odb || exit 1; \
+	    --held $(call respin_work,$*)/held_nets.txt --out $(call respin_work,$*)/attempt_$$attempt.odb || exit 1; \
 	  openroad -python -no_splash -exit eco/flow/via_check.py $(call respin_base,$*)/6_final.odb \
-	    $(call respin_results,$*)/5_route.odb --report $(call respin_reports,$*)/respin_vias.txt || exit 1; \
-	  RSV_ECO_CHECK_ODB=$(call respin_results,$*)/5_route.odb RSV_ECO_TOUCHED=$(call respin_work,$*)/touched_nets.txt \
-	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin_check.tcl RUN_LOG_NAME_STEM=5_7_respin_check_$$attempt && break; \
-	  test -s $(call respin_reports,$*)/respin_violations.txt && test $$attempt -lt 6 || exit 1; \
-	  cat $(call respin_reports,$*)/respin_violations.txt >> $(call respin_work,$*)/keepouts.txt; \
+	    $(call respin_work,$*)/attempt_$$attempt.odb --report $(call respin_reports,$*)/respin_vias.txt || exit 1; \
+	  RSV_ECO_CHECK_ODB=$(call respin_work,$*)/attempt_$$attempt.odb RSV_ECO_TOUCHED=$(call respin_work,$*)/rerouted.txt \
+	    RSV_ECO_NEXT=$(call respin_work,$*)/route_$$((attempt + 1)).txt \
+	    $(call respin_orfs,$*) run RUN_SCRIPT=$(CURDIR)/eco/flow/respin_check.tcl RUN_LOG_NAME_STEM=5_7_respin_check_$$attempt \
+	    && { cp $(call respin_work,$*)/attempt_$$attempt.odb $(call respin_results,$*)/5_route.odb; break; }; \
+	  test -s $(call respin_work,$*)/route_$$((attempt + 1)).txt && test $$attempt -lt 10 || exit 1; \
+	  sort -u -o $(call respin_work,$*)/rerouted.txt $(call respin_work,$*)/rerouted.txt $(call respin_work,$*)/route_$$((attempt + 1)).txt; \
+	  start=$(call respin_work,$*)/attempt_$$attempt.odb; \
 	done
 	cp $(call respin_base,$*)/6_final.sdc $(call respin_results,$*)/5_route.sdc
 

@@ -495,6 +495,11 @@ least 6 groups, no candidate dropped). The copy was not committed.
 Not run
 -------
 
+The run record "Revision B respin of the slice and SCH" follows on from
+here. There the corner misses are traced to the router's handling of
+special nets, the keep-outs are replaced, and both respins complete on
+their final bases. What follows was the state at the end of this trial.
+
 Revision B of the slice is not finished: ``make respin-rsv_slc`` did not
 complete in ``respin-slc-6``, and the database that passes the XOR still
 has 16 corner and end-of-line misses. ``respin-timing`` was not run on it,

@@ -11,12 +11,25 @@ synth = "build/flow/rsv_slc/results/asap7/rsv_slc/revb/1_2_yosys.v"
 odb = "build/flow/rsv_slc/results/asap7/rsv_slc/revb/6_final.odb"
 gds = "build/flow/rsv_slc/results/asap7/rsv_slc/revb/6_final.gds"
 
-# The respin rewires spare cells in metal above M1 only.
+# The respin rewires spare cells in metal above M1 only. The nets whose
+# pins it changes (patch nets, the spare groups' tie nets, and the revision A
+# nets that gain or lose a pin, as make respin-rsv_slc lists them in
+# touched_nets.txt) get VIA12s at new places on their pins, since a spare
+# output has no via in revision A and a pin that changes net may need
+# another point. The check counts such a via as an M1 change of its net,
+# although its M1 enclosure lies inside the pin's own M1 and leaves the M1
+# mask as it was. The nets of that list on which the check finds such a via
+# are excepted here (the check fails on a name that matches no change), and
+# every other net is held to revision A's M1. For the excepted nets the
+# respin's V1 check fails on any VIA12 whose enclosure leaves the cells' M1,
+# and the base-layer XOR of the two GDS must be empty.
 [frozen]
 start = "build/flow/rsv_slc/results/asap7/rsv_slc/base/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["V0", "M1"]
-reason = "revision B is a metal-only respin of revision A: devices and every layer through M1 stay as taped out, and no instance is added or moved"
+except = ["eco_*", "spare_*_low", "_00172_", "_00327_", "_03034_", "_03035_", "_03036_", "_03077_", "_03078_", "_03079_",
+  "_09974_", "_10009_"]
+reason = "revision B is a metal-only respin of revision A: devices and every layer through M1 stay as taped out, and no instance is added or moved. The excepted nets are those whose pins the respin changes; their new VIA12s lie inside the pins' M1, so the M1 mask is unchanged, which the respin's V1 check and the base-layer XOR of the GDS prove"
 
 [[mode]]
 name = "func"

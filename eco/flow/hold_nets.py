@@ -44,16 +44,23 @@ def copy_to_special(net):
 
 def hold(arguments):
     database, block = read(arguments.odb)
-    touched = set(open(arguments.touched).read().split())
-    missing = [name for name in touched if block.findNet(name) is None]
+    route = set(open(arguments.route).read().split())
+    missing = [name for name in route if block.findNet(name) is None]
     if missing:
         fail(f"nets to route are not in {arguments.odb}: {' '.join(missing[:5])}")
 
+    # nets to route lose whatever wire they still have
     held = []
     shapes = 0
+    ripped = 0
     for net in block.getNets():
         net.clearGuides()
-        if net.getName() in touched or net.isSpecial():
+        if net.isSpecial():
+            continue
+        if net.getName() in route:
+            if net.getWire() is not None:
+                odb.dbWire_destroy(net.getWire())
+                ripped += 1
             continue
         wire = net.getWire()
         if wire is not None:
@@ -67,7 +74,7 @@ def hold(arguments):
     with open(arguments.held, "w") as listing:
         listing.write("\n".join(held) + "\n")
     odb.write_db(database, arguments.out)
-    print(f"held {len(held)} nets ({shapes} shapes), {len(touched)} nets left to route")
+    print(f"held {len(held)} nets ({shapes} shapes), {len(route)} nets left to route ({ripped} ripped here)")
 
 
 def release(arguments):
@@ -98,11 +105,11 @@ parser.add_argument("mode", choices=["hold", "release"])
 parser.add_argument("--odb", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--held", required=True)
-parser.add_argument("--touched")
+parser.add_argument("--route")
 arguments = parser.parse_args()
 if arguments.mode == "hold":
-    if not arguments.touched:
-        fail("hold needs --touched")
+    if not arguments.route:
+        fail("hold needs --route")
     hold(arguments)
 else:
     release(arguments)

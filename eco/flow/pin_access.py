@@ -13,7 +13,8 @@ import odb
 # pin gets the points whose VIA12 enclosure lies inside its M1, on an M2
 # track and clear of the V1 cuts that stay, with its base via first. Pins
 # held to one point each left the router shorts that it could not clear
-# (run respin-slc-5).
+# (run respin-slc-5). A net whose pins did not change, routed again only
+# because of a spacing miss next to it, gets its base vias alone.
 
 
 def fail(message):
@@ -72,7 +73,8 @@ def covered(rects, box):
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
 parser.add_argument("--base", required=True)
-parser.add_argument("--touched", required=True)
+parser.add_argument("--route", required=True)
+parser.add_argument("--changed", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--report", required=True)
 arguments = parser.parse_args()
@@ -130,14 +132,18 @@ def clear(point):
     return all(abs(p[0] - point[0]) >= 36 or abs(p[1] - point[1]) >= 36 for p in near)
 
 
-touched = set(open(arguments.touched).read().split())
+route = set(open(arguments.route).read().split())
+changed = set(open(arguments.changed).read().split())
 instances = collections.defaultdict(set)
-for name in touched:
+unchanged_pins = set()
+for name in route:
     net = block.findNet(name)
     if net is None:
         fail(f"no net {name}")
     for iterm in net.getITerms():
         instances[iterm.getInst().getName()].add(iterm.getMTerm().getName())
+        if name not in changed:
+            unchanged_pins.add((iterm.getInst().getName(), iterm.getMTerm().getName()))
 
 next_index = 1 + max(inst.getPinAccessIdx() for inst in block.getInsts())
 rows = []
@@ -192,7 +198,10 @@ for inst_name in sorted(instances):
                     target = (target[0] + origin[0], target[1] + origin[1])
                 else:
                     target = ((rects[0][0] + rects[0][2]) // 2, (rects[0][1] + rects[0][3]) // 2)
-                if on_pin and not covered(rects, enclosure_at(on_pin[0])):
+                if on_pin and (inst_name, mterm.getName()) in unchanged_pins:
+                    points = on_pin[:1]
+                    source = "base via of an unchanged net"
+                elif on_pin and not covered(rects, enclosure_at(on_pin[0])):
                     points = on_pin[:1]
                     source = "base via outside the pin"
                 elif on_pin:

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RSV_ECO_CHECK_ODB)
 set block [ord::get_db_block]
 
-# Region of the respun nets
+# Region of every net that the respin routed so far
 set touched {}
 set file [open $::env(RSV_ECO_TOUCHED)]
 foreach name [split [string trim [read $file]]] {
@@ -36,9 +36,9 @@ set x1 [expr {min([$die xMax], $x1 + $margin)}]
 set y1 [expr {min([$die yMax], $y1 + $margin)}]
 
 # A check of the whole slice at once ran out of memory (38 GB), so the
-# region is checked in overlapping tiles. The router skips some rules
-# against the shapes of special nets (corner spacing among them), so this
-# check runs once the held nets are plain nets again.
+# region is checked in overlapping tiles. The router keeps no corner or
+# end-of-line spacing to the shapes of special nets, so this check runs once
+# the held nets are plain nets again.
 set step 12000
 set overlap 1000
 set found [dict create]
@@ -67,6 +67,7 @@ for {set x $x0} {$x < $x1} {incr x $step} {
 # those shapes did not change. The rest are the respin's.
 set names [lmap net $touched {$net getName}]
 set new {}
+set own_sources {}
 set old 0
 dict for {key sources} $found {
   set own 0
@@ -78,6 +79,7 @@ dict for {key sources} $found {
   if {$own} {
     lassign [split $key |] type layer_box
     lappend new "$type: $sources: $layer_box"
+    lappend own_sources $sources
   } else {
     incr old
   }
@@ -86,11 +88,41 @@ set report [open $::env(REPORTS_DIR)/respin_violations.txt w]
 puts $report [join $new "\n"]
 close $report
 
+# violations that the router itself left in this attempt
+set count_file [open $::env(REPORTS_DIR)/respin_router.txt]
+set router [string trim [read $count_file]]
+close $count_file
+if {$router > 0} {
+  set file [open $::env(REPORTS_DIR)/respin_drc.rpt]
+  foreach {- sources} [regexp -all -inline {srcs: ([^\n]*)} [read $file]] {
+    lappend own_sources $sources
+  }
+  close $file
+}
+
+# Both nets of each miss are routed again in the next attempt, so that the
+# router sees the rule between them. Special nets stay as they are.
+set next {}
+foreach sources $own_sources {
+  foreach source [regexp -all -inline {net:\S+} $sources] {
+    set net [$block findNet [string range $source 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend next [$net getName]
+    }
+  }
+}
+set next [lsort -unique $next]
+set next_file [open $::env(RSV_ECO_NEXT) w]
+puts $next_file [join $next "\n"]
+close $next_file
+
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/respin_antennas.log]
 utl::info FLW 998 "respun region ([expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}]) to\
   ([expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]) um in $tiles tiles:\
   [llength $new] design rule violations on respun nets, $old among held nets alone;\
-  $antennas antenna violations"
-if {[llength $new] > 0 || $antennas > 0} {
-  utl::error FLW 999 "the respun routing breaks [llength $new] design rules and $antennas antenna rules"
+  $router router violations; $antennas antenna violations;\
+  [llength $next] nets to route again"
+if {[llength $new] > 0 || $router > 0 || $antennas > 0} {
+  utl::error FLW 999 "the respun routing breaks [llength $new] design rules, $router router rules\
+    and $antennas antenna rules"
 }
