@@ -186,23 +186,24 @@ tree drives those pins and the top's own registers.
      - ``rsv_slc``
      - ``rsv_sch``
    * - mean insertion delay to the registers
-     - 635.9 ps (TT 484.4, FF 396.8)
+     - 684.4 ps (TT 518.4, FF 422.1)
      - 293.0 ps
      - 240.5 ps
    * - skew at the port registers (limit 47.2 ps)
-     - 71.1 ps
+     - 39.9 ps
      - 26.5 ps
      - 23.4 ps
    * - run
-     - ``signoff-top-3``
+     - ``signoff-top-5``
      - ``signoff-slc-3``
      - ``signoff-sch-9``
 
-The top's tree spreads its arrivals over 394 ps at SS (453 to 848 ps,
-``make targets-rsv_top`` on ``route-top-3``), which is why its port-register
-skew misses the limit of 5% of the period. A tree built from the floorplan,
-with each partition's insertion delay balanced by the top's branch to it,
-replaces it in the closure runs. The top's Liberty view carries the tree's
+The top's tree is built by region from the floorplan, with each
+partition's pin padded so that its own mean insertion delay lands on the
+top's mean (the specification, section Top clock tree). All 2,838 port
+registers of the top lie within 40 ps of the mean at every corner in
+``signoff-top-5``.
+The top's Liberty view carries the tree's
 insertion delay as the model's clock latency, so chip timing with that view
 sees it without further constraints.
 

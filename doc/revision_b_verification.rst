@@ -279,14 +279,23 @@ whose number is 4 to 7 modulo 8 look at the table entry of the region four
 before it. We did not show whether any run at the pins could see these
 three.
 
+Partitions after the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both partitions were respun on their revision A databases (``respin-slc-7``
+and ``respin-sch-4``) and run through sign-off with every check, the
+``[frozen]`` comparison with revision A, equivalence with the resynthesized
+patched RTL, gate-level simulation, timing, power, IR drop, DRC and LVS
+among them (``runs/respin_revision_b.rst``). Both read SIGNOFF PASS in the
+runs that recorded their figures (``signoff-slc-b-2``, ``signoff-sch-b-2``).
+The scan shift passes through revision B's chains of both, and the XOR of
+every layer through M1 against revision A is empty.
+
 Not run
 ~~~~~~~
 
-Everything that needs the respun databases or the patched RTL's synthesis
-was not run: gate-level simulation, size, equivalence with the resynthesized
-patched RTL, the RTL comparison, the ``[frozen]`` comparison with revision
-A, timing, layout, power, IR drop, DRC and LVS, and the top's levels check.
-Neither was the scan shift through revision B's chains. The lock check of
-the revision B configurations compares the locked files only, because no
-locked limits file carries their names, so their include of the locked
-limits is seen in the files themselves and not checked by sign-off.
+The top's revision B was not run through sign-off, and neither was its
+levels check, its flat timing nor its scan shift. The lock check of the
+revision B configurations compares the locked files only, because no locked
+limits file carries their names, so their include of the locked limits is
+seen in the files themselves and not checked by sign-off.

@@ -403,7 +403,7 @@ decap) and the macros are left out.
    * - port buffers
      - 1,373
      - 1,015
-     - 1,780
+     - 1,781
    * - scan enable tree
      - 459
      - 242
@@ -411,34 +411,37 @@ decap) and the macros are left out.
    * - clock tree
      - 1,451
      - 429
-     - 682
+     - 1,114
    * - hold buffers
      - 687 (1.9%)
      - 2,087 (7.9%)
-     - 2,969 (12.6%)
+     - 3,736 (15.1%)
    * - other repair buffers
      - 590
      - 796
-     - 2,986
+     - 3,053
    * - spares
      - 780 (2.17%)
      - 559 (2.11%)
-     - 494 (2.10%)
+     - 494 (1.99%)
    * - placed cells
      - 35,957
      - 26,510
-     - 23,511
+     - 24,778
 
-With four slices the design places 193,849 cells, against the estimate
+With four slices the design places 195,116 cells, against the estimate
 of about 113,000 and the 143,499 of the first synthesis. The figures come
 from the final databases of ``route-slc-4``, ``route-sch-4`` and
-``route-top-5``. The top's clock class holds the region roots, the spine,
+``route-top-6``. The top's clock class holds the region roots, the spine,
 its pads and the leaf pads, and its repair class the corridor repeaters on
 the wires to the partitions. SCH keeps more hold buffers than the slice,
 because its 1,015 inputs have a minimum delay of 0 at the registers' mean
 and each one carries the 5% derate on both clock paths (about 25 ps at FF).
-Of the top's hold cells, 2,332 are ``HB4xp67`` hold buffers placed at the
-tree step and the rest buffers added after global routing.
+Of the top's hold cells, 2,419 are ``HB4xp67`` hold buffers, and the rest
+are buffers added after global routing. The top's hold share rose from
+12.6% on ``route-top-5``, because the leaf pads of ``route-top-6`` moved
+the registers' mean, from which the inputs' minimum delay of 0 counts,
+48.5 ps later at SS (``runs/top_route_6.rst``).
 
 RTL freeze and die outline
 --------------------------

@@ -483,6 +483,69 @@ the figure.
      - 0
      - not run
      - RTL, routing, grid, levels pass; skew 71.1 ps; IR 3.18%
+   * - ``signoff-top-4``
+     - ``rsv_top``
+     - full sign-off on route-top-5
+     - +2.0
+     - -
+     - -6.8
+     - 0
+     - pass
+     - DRC, LVS, benches, mutants pass; open ir, slack, clocks, electrical
+   * - ``respin-slc-7``
+     - ``rsv_slc``
+     - revision B respin, sign-off
+     - +9.4
+     - -
+     - +5.0
+     - 0
+     - pass
+     - XOR through M1 empty; every check but record passes
+   * - ``respin-sch-4``
+     - ``rsv_sch``
+     - revision B respin, sign-off
+     - +17.4
+     - -
+     - +4.3
+     - 0
+     - pass
+     - XOR through M1 empty; every check but record passes
+   * - ``route-top-6``
+     - ``rsv_top``
+     - GDS, timing ECO
+     - -3.7 (global routes), -29.5 after the ECO
+     - -
+     - +8.6 (global routes), -74.9 routed
+     - 0
+     - 0 (router)
+     - 24,778 cells, 3,736 hold cells (15.1%)
+   * - ``signoff-top-5``
+     - ``rsv_top``
+     - full sign-off on route-top-6
+     - -23.5
+     - -
+     - -1.4
+     - 0
+     - see record
+     - clocks and IR pass (skew 39.9 ps, drop 1.52% / 1.27%); open slack, electrical
+   * - ``signoff-slc-b-2``
+     - ``rsv_slc``
+     - revision B sign-off with --record
+     - +9.4
+     - -
+     - +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS
+   * - ``signoff-sch-b-2``
+     - ``rsv_sch``
+     - revision B sign-off with --record
+     - +17.4
+     - -
+     - +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS
 
 Records
 -------
@@ -531,8 +594,12 @@ Records
   the tree and at global routing.
 - ``top_route_5.rst``: the top on the regional tree, routed, and its
   partial sign-off run.
+- ``respin_revision_b.rst``: the spacing misses next to held nets, the
+  respins that complete and revision B's sign-off of both partitions.
 - ``top_grid_partition_nodes.rst``: the top's grid sized on the slices'
   supply nodes, from drop trials on ``route-top-5``'s database.
+- ``top_route_6.rst``: the top with split leaves and the resized grid, and
+  its full sign-off run.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
