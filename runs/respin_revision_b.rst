@@ -301,3 +301,17 @@ It failed and named both nets for the next attempt::
 
     [INFO FLW-0998] respun region (25.432 29.59) to (40.608 90.02) um in 12 tiles: 0 design rule violations on respun nets, 43 among held nets alone; 1 router violations; 0 antenna violations; 2 nets to route again
     [ERROR FLW-0999] the respun routing breaks 0 design rules, 1 router rules and 0 antenna rules
+
+Top level
+---------
+
+``make respin-rsv_top`` (run ``respin-top-2``) wrote the top's revision B
+GDS from ``route-top-6`` with the respun partitions merged in. The
+project's XOR of the two top-level GDS through M1 is empty::
+
+    19/0    M1 drawing           15087737   15088352        0
+    compared 19 layers in 174.6 s
+    PASS base XOR: 19 layers equal
+
+The top's revision B was not run through sign-off, flat timing or the scan
+shift.
