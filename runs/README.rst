@@ -526,7 +526,7 @@ the figure.
      - -
      - -1.4
      - 0
-     - see record
+     - M7.W.2 (71 straps)
      - clocks and IR pass (skew 39.9 ps, drop 1.52% / 1.27%); open slack, electrical
    * - ``signoff-slc-b-2``
      - ``rsv_slc``

@@ -313,5 +313,18 @@ project's XOR of the two top-level GDS through M1 is empty::
     compared 19 layers in 174.6 s
     PASS base XOR: 19 layers equal
 
-The top's revision B was not run through sign-off, flat timing or the scan
+A sign-off run of the top's revision B on views of the respun partitions
+(``signoff-top-b-1``, with ``--only``) passes design, grid, parasitics,
+corners, routing and clocks, and reads the same setup and slew misses as
+revision A (``runs/top_route_6.rst``) with hold at -3.0 ps on 7 endpoints
+(-1.4 ps on 5 in revision A). Two checks could not run::
+
+    error run: frozen.start is the final layout itself
+    error run: macro.report: there is no file build/signoff/rsv_slc_b/report.json
+
+The top's own database is the same in both revisions, since only the
+partitions inside change, so the frozen comparison refuses it. The drop
+analysis wants the partitions' revision B reports at sign-off's default
+folder, and the partitions' runs wrote theirs elsewhere. The top's
+revision B was not run through the other checks, flat timing or the scan
 shift.

@@ -60,6 +60,9 @@ was left as it was, so these databases were judged for drop only.
        the slice column
      - 1.52%
      - 1.26%
+   * - and M7 0.6 um wide instead of 0.8 um (after ``signoff-top-5-drc``)
+     - 1.65%
+     - 1.32%
 
 The second trial's M8 left 0.5 um between straps, where the rule deck wants
 1 um next to metal over 1 um wide (M8.S.8), so it was not used. M8 and M9
@@ -71,7 +74,9 @@ Fix
 ---
 
 ``flow/rsv_top/pdn.tcl`` keeps the strip's M7 at 10.8 um and lays the last
-trial's grid east of it. ``flow/rsv_top/partitions.tcl`` cuts ``ROW_0``
+trial's grid east of it. ``route-top-6`` was built with the 0.8 um M7
+straps, which the rule deck's maximum M7 width of 0.64 um (M7.W.2) rejects,
+so the grid now lays 0.6 um straps, the last row of the table. ``flow/rsv_top/partitions.tcl`` cuts ``ROW_0``
 under the slice column before the tap cells are placed. These go into
 ``route-top-6``. Its own sign-off run gives the figures that count, since the
 trials kept ``route-top-5``'s cells and wires.

@@ -75,9 +75,23 @@ Sign-off ran every check, DRC in a run of its own beside the rest
    * - capacitance
      - 93.3 fF on 1 pin
      - pass
+   * - DRC
+     - pass
+     - M7.W.2 on 71 M7 straps 0.8 um wide
    * - static IR drop, VDD / VSS
      - 2.09% / 3.18%
      - 1.52% / 1.27%, pass
+
+DRC failed on one rule, the M7 straps that the resized grid lays 0.8 um
+wide east of the strip, where the deck allows 0.64 um::
+
+    fail rule/M7.W.2: 71 of 'Max. horizontal width of M7 : 640nm' at (226.75, 187.89) in rsv_top, ...
+    M7.W.2 226.346 1.449 227.146 374.337
+
+The drop trials had been judged by sign-off's drop analysis alone, which
+reads no width limit, and the LEF gives M7 no maximum width. The grid now
+lays them 0.6 um wide (``flow/rsv_top/pdn.tcl``), which needs a new top
+run.
 
 The clock and drop rows pass, and their pending rows are gone. Setup got
 worse where the plan did not look: the leaf pads raised the registers' mean

@@ -256,7 +256,7 @@ M7 to M9 over the whole die. M8 and M9 carry power only.
      - west strip, to the top's M6
    * - M7
      - vertical
-     - 0.8
+     - 0.6
      - 5.4
      - east of the strip, to the top's M6 and to each partition's M6 supply
        pins, with a VSS strap over the middle of the slice column
@@ -272,8 +272,9 @@ M7 to M9 over the whole die. M8 and M9 carry power only.
      - whole die, VDD centred at x = 12.5 + 50k/9 um, VSS 25/9 um to the
        east
 
-Pitches are per VDD and VSS pair. M8 and M9 are at the rule deck's largest
-width (2 um) and its 1 um spacing for wide metal, as far as the bumps allow.
+Pitches are per VDD and VSS pair. M7 may be 0.64 um wide at most in the
+rule deck (M7.W.2), which the LEF does not say. M8 and M9 are at the rule
+deck's largest width (2 um) and its 1 um spacing for wide metal, as far as the bumps allow.
 A strap of each rail must run through every bump centre, and with the two
 rails' bumps 25 um apart in x that leaves M9 pair pitches of 50/(2k+1) um.
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a
@@ -305,6 +306,9 @@ database with the grid alone laid again, through sign-off's drop analysis:
    * - and a VSS strap over the column's middle
      - 1.52%
      - 1.26%
+   * - and M7 0.6 um wide, the deck's limit (M7.W.2)
+     - 1.65%
+     - 1.32%
 
 Bumps
 ~~~~~

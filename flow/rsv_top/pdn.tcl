@@ -94,11 +94,12 @@ add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing 0.856 -pitch 10.8 -
 # point nearest the partition's centre. At 10.8 um per net that current ran
 # up to 3.8 um along a 0.288 um pin to the nearest M7 strap, and half of the
 # slices' 3.2% drop on VSS lay in that piece of M6 (signoff-top-3). East of
-# the strip each net therefore gets a 0.8 um strap every 5.4 um, phased so
-# that a VSS strap runs over the middle of the slice column, since the
-# column's middle is 19 um from the nearest VSS bumps and 6 um from VDD's.
+# the strip each net therefore gets a strap every 5.4 um, phased so that a
+# VSS strap runs over the middle of the slice column, since the column's
+# middle is 19 um from the nearest VSS bumps and 6 um from VDD's. The deck
+# allows M7 0.64 um at most (M7.W.2), which the LEF does not say.
 set column_middle [expr {([$column_box xMin] + [$column_box xMax]) / 2.0 / $dbu}]
-set m7_column_width 0.8
+set m7_column_width 0.6
 set m7_first [expr {$column_middle - $core_left - 5.4 * floor(($column_middle - $strip_east - 1.0) / 5.4)}]
 set core_width [expr {[$core xMax] / $dbu - $core_left}]
 add_pdn_stripe -grid top -layer M7 -width $m7_column_width -spacing [expr {2.7 - $m7_column_width}] -pitch 5.4 \
