@@ -168,8 +168,8 @@ proc rsv_leaf_means {landing_registers} {
 }
 
 # Taps of the spine: partition pins with their views' insertion delay,
-# landing gates to arrive the plan's lead early, and region roots, each with
-# the mean arrival of the registers below it
+# clock gates (the landing gates to arrive the plan's lead early) and region
+# roots, each with the mean arrival of the registers below it
 proc rsv_collect_taps {} {
   set block [ord::get_db_block]
   {*}$::rsv_estimate
@@ -181,10 +181,11 @@ proc rsv_collect_taps {} {
     if {[$master isBlock] && [$inst findITerm clk] ne "NULL"} {
       dict set taps [$inst getName] [dict create pin [$inst getName]/clk iterm [$inst findITerm clk] \
         latency [dict get $latency [$master getName]] target 0.0]
-    } elseif {[string match *u_landing_gate* [$inst getName]] && [string match ICG* [$master getName]]} {
+    } elseif {[rsv_is_clock_gate $inst]} {
       set registers [top_clock_gated_registers $inst]
+      set target [expr {[string match *u_landing_gate* [$inst getName]] ? -$::top_clock_plan_landing_lead : 0.0}]
       dict set taps [$inst getName] [dict create pin "[$inst getName]/CLK" iterm [$inst findITerm CLK] \
-        latency [rsv_latency_below "[$inst getName]/CLK" $registers] target [expr {-$::top_clock_plan_landing_lead}]]
+        latency [rsv_latency_below "[$inst getName]/CLK" $registers] target $target]
     } elseif {[string match clk_region_* [$inst getName]]} {
       set registers [rsv_registers_below [[$inst findITerm Y] getNet]]
       if {![llength $registers]} {
@@ -197,19 +198,117 @@ proc rsv_collect_taps {} {
   return $taps
 }
 
-# Registers below each landing gate, by gate. The leaf balance takes each
+# A clock gate of the top's logic; spare gates have no clock
+proc rsv_is_clock_gate {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}]
+}
+
+# Registers below each clock gate, by gate. The leaf balance takes each
 # gate's leaves as a group of their own, since the gate is a tap.
-proc rsv_landing_registers {} {
-  set landing {}
+proc rsv_gate_registers {} {
+  set gated {}
   foreach gate [[ord::get_db_block] getInsts] {
-    if {[string match *u_landing_gate* [$gate getName]] && [string match ICG* [[$gate getMaster] getName]]} {
-      set group "landing_[regsub -all {[^0-9]+} [$gate getName] {}]"
-      foreach register [top_clock_gated_registers $gate] {
-        dict set landing [$register getName] $group
+    if {![rsv_is_clock_gate $gate]} continue
+    set group "gate_[regsub -all {[^A-Za-z0-9]+} [string map {u_ {} .u_icg {}} [$gate getName]] _]"
+    foreach register [top_clock_gated_registers $gate] {
+      dict set gated [$register getName] $group
+    }
+  }
+  return $gated
+}
+
+# A gated branch two stages deep: the gate, a buffer for each group of its
+# leaves within `span` um, and the leaves. The builder gave each gate a tree
+# of its own below it, up to 186 ps deep for 150 registers (route-top-6), so
+# a gate at the registers' arrival had to take its clock that much earlier
+# than they did, and its enable lost the difference against the inputs and
+# registers that drive it (setup -23.5 ps at the decoder's gates in
+# signoff-top-5). Registers hung on the gate's own net get a leaf first.
+proc rsv_flatten_gate {gate span} {
+  set block [ord::get_db_block]
+  set limit [expr {$span * [$block getDbUnitsPerMicron]}]
+  set root [[$gate findITerm GCLK] getNet]
+  set leaf_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set stem "clk_gate_[regsub -all {[^A-Za-z0-9]+} [string map {u_ {} .u_icg {}} [$gate getName]] _]"
+  set leaves {}
+  set inner {}
+  set direct {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[top_clock_is_register $inst]} {
+        if {$net eq $root} {
+          lappend direct [concat [rsv_pin_center $iterm] [list $iterm]]
+        }
+        continue
+      }
+      if {[string match clkload* [$inst getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        utl::error FLW 1001 "clock gate [$gate getName]: [$inst getName] ([[$inst getMaster] getName]) in its branch is no buffer"
+      }
+      set output [[$inst findITerm Y] getNet]
+      set leaf 1
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal] && ![top_clock_is_register [$load getInst]] \
+          && ![string match clkload* [[$load getInst] getName]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        lappend leaves $inst
+      } else {
+        lappend inner $inst
+        lappend nets $output
       }
     }
   }
-  return $landing
+  set index 0
+  foreach group [expr {[llength $direct] ? [rsv_register_groups $direct $limit] : {}}] {
+    lassign [rsv_group_middle $group] x y
+    set net [rsv_add_buffer $leaf_master "${stem}_leaf_$index" $x $y $root]
+    $net setSigType CLOCK
+    foreach sink $group {
+      [lindex $sink 2] disconnect
+      [lindex $sink 2] connect $net
+    }
+    lappend leaves [$block findInst "${stem}_leaf_$index"]
+    incr index
+  }
+  if {![llength $leaves]} {
+    utl::error FLW 1002 "clock gate [$gate getName]: no leaf below it"
+  }
+  set sinks {}
+  foreach leaf $leaves {
+    set input [$leaf findITerm A]
+    lappend sinks [concat [rsv_pin_center $input] [list $input]]
+    $input disconnect
+  }
+  foreach buffer $inner {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[string match clkload* [[$iterm getInst] getName]]} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set groups [rsv_register_groups $sinks $limit]
+  set index 0
+  foreach group $groups {
+    lassign [rsv_group_middle $group] x y
+    set net [rsv_add_buffer $leaf_master "${stem}_$index" $x $y $root]
+    $net setSigType CLOCK
+    foreach sink $group {
+      [lindex $sink 2] connect $net
+    }
+    incr index
+  }
+  utl::info FLW 1003 [format "%s: %d leaves under %d buffers, %d inner buffers removed, %d registers given leaves" \
+    [$gate getName] [llength $leaves] [llength $groups] [llength $inner] [llength $direct]]
 }
 
 # Register groups of at most `span` along the longer axis of their spread

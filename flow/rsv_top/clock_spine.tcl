@@ -46,45 +46,51 @@ proc rsv_tap_spine {pin nodes stem spine_master spacing} {
 
 
 
+# Removes the builder's buffers and inverters that are left without loads,
+# up to the port; its dummy loads do not keep a net alive
+proc rsv_remove_unloaded_clock_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set changed 1} {$changed} {} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^(clkbuf|delaybuf|cts)} [$inst getName]]} continue
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+      set net [[$inst findITerm Y] getNet]
+      set dummies {}
+      set live [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          if {[string match clkload* [[$iterm getInst] getName]]} {
+            lappend dummies [$iterm getInst]
+          } else {
+            set live 1
+          }
+        }
+      }
+      if {$live} continue
+      foreach dummy $dummies {
+        odb::dbInst_destroy $dummy
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  return $removed
+}
+
 # The builder's cells between the clock port and the region roots go: the
-# roots are fed from the spine. A buffer or inverter left without loads is
-# removed, up to the port.
+# roots are fed from the spine.
 set clock_net [$block findNet clk]
 dict for {region root} $::rsv_clock_regions {
   [$root findITerm A] disconnect
 }
-set removed 0
-for {set changed 1} {$changed} {} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf|cts)} [$inst getName]]} continue
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    # the builder's dummy loads do not keep a net alive
-    set dummies {}
-    set live [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
-    if {$net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        if {[string match clkload* [[$iterm getInst] getName]]} {
-          lappend dummies [$iterm getInst]
-        } else {
-          set live 1
-        }
-      }
-    }
-    if {$live} continue
-    foreach dummy $dummies {
-      odb::dbInst_destroy $dummy
-    }
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} {
-      odb::dbNet_destroy $net
-    }
-    incr removed
-    set changed 1
-  }
-}
+set removed [rsv_remove_unloaded_clock_cells]
 utl::info FLW 983 "clock spine: $removed builder cells above the region roots removed, [llength [$clock_net getITerms]] loads left on clk"
 
 # Spine: from the clock pin along the north lane, one trunk down the west
@@ -133,40 +139,39 @@ dict for {region root} $::rsv_clock_regions {
 }
 detailed_placement
 
-# Landing taps: the L2 landing gates leave their region's tree for the spine
-# and are padded to arrive the plan's lead ahead of the registers' mean. The
-# L2 inputs have a minimum delay of 0 at the mean, so an early capture
-# clock there meets hold without a delay buffer on each of the 1,064 data
-# and tag bits, and their setup budget leaves far more than the lead.
+# Gate taps: every clock gate leaves its region's tree for the spine, so
+# that the tap balance sets its arrival against its own registers. The L2
+# landing gates are padded to arrive the plan's lead ahead of the registers'
+# mean: the L2 inputs have a minimum delay of 0 at the mean, so an early
+# capture clock there meets hold without a delay buffer on each of the 1,064
+# data and tag bits, and their setup budget leaves far more than the lead.
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach gate [$block getInsts] {
-  if {![string match *u_landing_gate* [$gate getName]] || ![string match ICG* [[$gate getMaster] getName]]} continue
+  if {![rsv_is_clock_gate $gate]} continue
   set registers [top_clock_gated_registers $gate]
   if {![llength $registers]} {
     utl::error FLW 995 "clock spine: no register below [$gate getName]"
   }
   set stem "clk_spine_[regsub -all {[^A-Za-z0-9]+} [string map {u_ {}} [$gate getName]] _]"
-  set old_driver [[$gate findITerm CLK] getNet]
-  rsv_tap_spine [$gate findITerm CLK] $nodes(W) $stem $spine_master $spacing
+  set pin [$gate findITerm CLK]
+  rsv_tap_spine $pin $nodes([rsv_side $pin]) $stem $spine_master $spacing
   utl::info FLW 996 "[$gate getName]: [llength $registers] registers, now on the spine"
+}
+utl::info FLW 1004 "clock spine: [rsv_remove_unloaded_clock_cells] builder cells left without loads removed"
+detailed_placement
 
-  # a builder's buffer left without loads goes
-  if {[llength [$old_driver getITerms]] == 1} {
-    set buffer [[lindex [$old_driver getITerms] 0] getInst]
-    if {[regexp {^(BUF|INV)} [[$buffer getMaster] getName]]} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $old_driver
-    }
+# Leaves split to 20 um, each gate's branch made two stages deep, leaves
+# balanced inside each region and below each gate, then every tap up to the
+# latest
+rsv_split_leaves 20
+foreach gate [$block getInsts] {
+  if {[rsv_is_clock_gate $gate]} {
+    rsv_flatten_gate $gate 50
   }
 }
 detailed_placement
-
-# Leaves split to 20 um, balanced inside each region and below each landing
-# gate, then every tap up to the latest
-rsv_split_leaves 20
-detailed_placement
-rsv_balance_leaves [rsv_landing_registers]
+rsv_balance_leaves [rsv_gate_registers]
 rsv_balance_taps [rsv_collect_taps]
 global_connect
 

@@ -96,9 +96,14 @@ export SETUP_SLACK_MARGIN = 15
 # design-rule repair keeps a margin below both (signoff-top-2). The return
 # trunk's bits run side by side over the column's height, and with a 10%
 # margin sign-off still read up to 0.416 ns on 145 of their drivers
-# (signoff-top-3), so the top keeps a quarter below the slew limit.
+# (signoff-top-3), so the top kept a quarter below the slew limit. At a
+# quarter, sign-off still read 665 to 800 ps at the far end of the landed
+# data bits that run from the strip to the four slices' return pins, where
+# the flow's estimate was under its 0.24 ns target (signoff-top-5): sign-off
+# over flow was up to 1.41 on those nets, and 0.32 x 0.65 x 1.41 is 0.293 ns,
+# under the limit, so the margin is 35%.
 export CAP_MARGIN = 15
-export SLEW_MARGIN = 25
+export SLEW_MARGIN = 35
 # The tree's long branches are buffered every 40 um, since unbuffered runs
 # carried delay that the tree builder did not see (a free leaf 156 ps after
 # its parent in route-top-2). The builder makes one tree per region

@@ -18,7 +18,7 @@ proc rsv_route_edits {} {
   detailed_placement
   global_route -end_incremental
 }
-rsv_balance_leaves [rsv_landing_registers]
+rsv_balance_leaves [rsv_gate_registers]
 rsv_balance_taps [rsv_collect_taps]
 
 # Repair, as the flow's own step does it. The pads came in through the
