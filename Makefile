@@ -3,10 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 # The placer, the router and the repair give the same result only at the same
-# thread count, so each level's flow runs at a pinned count.
+# thread count, so each level's flow runs at a pinned count. The top runs
+# alone after both partitions, so it takes 12 of the machine's 15 cores
+# (from route-top-7; route-top-6 and earlier ran at 8).
 THREADS_rsv_slc ?= 8
 THREADS_rsv_sch ?= 8
-THREADS_rsv_top ?= 8
+THREADS_rsv_top ?= 12
 export TMPDIR ?= /tmp
 
 PARTITIONS := rsv_slc rsv_sch

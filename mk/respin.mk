@@ -120,18 +120,22 @@ respin-timing-rsv_slc respin-timing-rsv_sch: respin-timing-%:
 	done; done
 	cat $(call respin_work,$*)/timing_*.txt
 
-# The top's revision B database is a copy of revision A's, and its GDS is
+# The top's revision B database is revision A's routed DEF read onto the
+# respun partitions' abstracts (eco/flow/top_revb.tcl), and its GDS is
 # streamed again with the respun partitions' GDS in place of revision A's.
-# The stream reads the partitions' abstracts that the top was built on,
-# which a respin leaves as they are (same pins, every routing layer bloated).
-respin-rsv_top:
+respin-rsv_top: revision-b-views-rsv_slc revision-b-views-rsv_sch
 	@test -s $(call respin_base,rsv_top)/6_final.odb || { echo "FAIL respin rsv_top: no routed revision A database in $(call respin_base,rsv_top)"; exit 1; }
 	@for level in rsv_slc rsv_sch; do \
 	  test -s $(call respin_results,$$level)/6_final.gds || { echo "FAIL respin rsv_top: no respun GDS of $$level"; exit 1; }; \
 	done
 	mkdir -p $(call respin_results,rsv_top) $(call respin_logs,rsv_top)
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc; do \
+	for file in 6_final.def 6_final.v 6_final.spef 6_final.sdc; do \
 	  cp $(call respin_base,rsv_top)/$$file $(call respin_results,rsv_top)/$$file || exit 1; \
 	done
-	$(call respin_orfs,rsv_top) VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR) \
+	rm -f $(call respin_results,rsv_top)/6_final.odb
+	RSV_TOP_BASE_DEF=$(call respin_base,rsv_top)/6_final.def \
+	  RSV_TOP_REVB_ODB=$(call respin_results,rsv_top)/6_final.odb \
+	  $(call respin_orfs,rsv_top) VIEW_DIR=$(CURDIR)/$(REVISION_B_VIEW_DIR) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/flow/top_revb.tcl RUN_LOG_NAME_STEM=6_revb_database
+	$(call respin_orfs,rsv_top) VIEW_DIR=$(CURDIR)/$(REVISION_B_VIEW_DIR) \
 	  ADDITIONAL_GDS='$(foreach level,rsv_slc rsv_sch,$(call respin_results,$(level))/6_final.gds)' do-gds
