@@ -2,18 +2,18 @@ name,figure,value
 rsv_sch,bench_cycles,6450
 rsv_sch,bench_sectors_per_cycle_4x,1
 rsv_sch,bench_sectors_per_cycle_8x,0.5006
-rsv_sch,cell_area_um2,3770.77
+rsv_sch,cell_area_um2,3777.28
 rsv_sch,core_area_um2,6612.67
 rsv_sch,die_area_um2,7071.88
 rsv_sch,excepted_endpoints,0
 rsv_sch,exceptions,2
-rsv_sch,hold_slack_ns,0.005328
+rsv_sch,hold_slack_ns,0.004509
 rsv_sch,period_ns,0.943
-rsv_sch,power_mw,11.8142
-rsv_sch,setup_slack_ns,0.002759
+rsv_sch,power_mw,11.8214
+rsv_sch,setup_slack_ns,0.017615
 rsv_sch,synth_cells,23360
 rsv_sch,timed_endpoints,18102
-rsv_sch,wire_length_um,135720
+rsv_sch,wire_length_um,136112
 rsv_sch_b,bench_alpha_halves_4x,465
 rsv_sch_b,bench_alpha_halves_8x,493
 rsv_sch_b,bench_closest_channel_gap,4
@@ -68,16 +68,16 @@ rsv_slc_b,wire_length_um,247479
 rsv_top,bench_cycles,6450
 rsv_top,bench_sectors_per_cycle_4x,1
 rsv_top,bench_sectors_per_cycle_8x,0.5006
-rsv_top,cell_area_um2,3583.27
+rsv_top,cell_area_um2,3576.31
 rsv_top,core_area_um2,93952.1
 rsv_top,die_area_um2,95307
 rsv_top,die_aspect,1.48211
 rsv_top,excepted_endpoints,0
 rsv_top,exceptions,2
-rsv_top,hold_slack_ns,-0.001422
+rsv_top,hold_slack_ns,-0.00373
 rsv_top,period_ns,0.943
-rsv_top,power_mw,184.966
-rsv_top,setup_slack_ns,-0.023525
+rsv_top,power_mw,184.461
+rsv_top,setup_slack_ns,0.014164
 rsv_top,synth_cells,15372
 rsv_top,timed_endpoints,25998
-rsv_top,wire_length_um,756526
+rsv_top,wire_length_um,750721
