@@ -31,31 +31,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-# The landed data and tag bits run from the strip's landing registers to
-# all four slices' return pins on nets of up to 117 fF, and their hold on
-# the routed database came out below the global routes' figure: sign-off
-# read -3.7 ps at u_slc2/ret_data[816] and -1.7 ps from l2_1_ret_valid into
-# its landing register where this repair, with its 10 ps margin, had left
-# every endpoint at +9.1 ps or more (route-top-7, signoff-top-6). The capture
-# ends of those paths get more hold uncertainty for this repair alone: the
-# slices' clock pins 12 ps, and the landing registers 4 ps, since 12 ps there
-# put up to three HB4xp67 on the L2 inputs into the landing valid registers
-# and broke their setup (-27.1 ps at global routing in route-top-8, stopped).
-set slice_capture [get_pins u_slc*/clk]
-set landing_capture [get_pins gen_port*u_return.landed_*/CLK]
-if {![llength $slice_capture] || ![llength $landing_capture]} {
-  utl::error FLW 1005 "hold repair: no slice clock pin or landing register found"
-}
-set_clock_uncertainty -hold [expr {8 + 12}] $slice_capture
-set_clock_uncertainty -hold [expr {8 + 4}] $landing_capture
-utl::info FLW 1006 "hold repair: [llength $slice_capture] slice clock pins with 12 ps and [llength $landing_capture] landing registers with 4 ps more hold uncertainty"
-
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
-unset_clock_uncertainty -hold [concat $slice_capture $landing_capture]
 
 # Hold buffers load the nets that the first pass repaired
 estimate_parasitics -global_routing
