@@ -434,6 +434,12 @@ stale word into a read-ahead slot that is always filled again before it is
 picked. The eight one-cycle resets in ``reset`` were added for it, and the
 mutant still passes them, as expected.
 
+The sign-off runs on ``route-top-7`` (``signoff-top-6`` and
+``signoff-top-7``) drew survivors 92 and 93 of the control set. Mutant 93
+sticks the fill flag of entry 13 of SCH's write pick at 1
+(``rtl/sch/rsv_sch_pick.sv``, line 92). It was not analysed, and no test
+was added for it; it stands as a listed weakness of the top's bench.
+
 Slice survivors
 ^^^^^^^^^^^^^^^
 

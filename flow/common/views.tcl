@@ -96,10 +96,20 @@ foreach {port value} $constants {
   }
   set text [string map [list $pin "$pin      function : \"$value\";\n"] $text]
 }
+# Each pin gets the kit's slew limit, 320 ps, the max_transition of the
+# cells' pins, which write_timing_model leaves out. Without it neither the
+# top's repair nor sign-off saw the slew at the far ends of the landed bits,
+# up to 1.6 ns at the slices' return pins on 2,346 pins of route-top-7, where
+# each bit runs from the strip to all four slices, nor up to 480 ps at SCH's
+# outputs under the top's loads.
+set pins [regsub -all {direction : (input|output);\n} $text "&      max_transition : 320;\n" text]
+if {!$pins} {
+  utl::error FLW 965 "no pin in $view"
+}
 set file [open $view w]
 puts -nonewline $file $text
 close $file
-utl::info FLW 962 "[expr {[llength $constants] / 2}] tied outputs in the view"
+utl::info FLW 962 "[expr {[llength $constants] / 2}] tied outputs in the view, $pins pins limited to 320 ps of slew"
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RSV_VIEW_DIR)/$design.lef
 }
