@@ -546,6 +546,195 @@ the figure.
      - 0
      - pass
      - SIGNOFF PASS
+   * - ``route-slc-5``
+     - ``rsv_slc``
+     - GDS, timing ECO, rebuilt from committed files
+     - +14.9
+     - 0
+     - -
+     - 0
+     - 0 (router)
+     - 52.3%, 35,957 cells; same figures as route-slc-4
+   * - ``route-sch-5``
+     - ``rsv_sch``
+     - GDS, timing ECO, rebuilt from committed files
+     - +18.2
+     - 0
+     - -
+     - 0
+     - 0 (router)
+     - 57.1%, 26,510 cells; same figures as route-sch-4
+   * - ``signoff-sch-10``
+     - ``rsv_sch``
+     - sign-off on route-sch-5 with --record
+     - +17.6
+     - -
+     - +4.5
+     - 0
+     - pass
+     - SIGNOFF PASS
+   * - ``signoff-slc-4``
+     - ``rsv_slc``
+     - sign-off on route-slc-5 with --record
+     - +8.2
+     - -
+     - +4.0
+     - 0
+     - pass
+     - SIGNOFF PASS
+   * - ``respin-sch-5``
+     - ``rsv_sch``
+     - revision B respin of route-sch-5
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 0 router violations
+   * - ``respin-slc-8``
+     - ``rsv_slc``
+     - revision B respin of route-slc-5
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 0 router violations
+   * - ``signoff-sch-b-3``
+     - ``rsv_sch``
+     - revision B sign-off with --record
+     - +17.6
+     - -
+     - +4.5
+     - 0
+     - pass
+     - SIGNOFF PASS
+   * - ``signoff-slc-b-3``
+     - ``rsv_slc``
+     - revision B sign-off with --record
+     - +8.2
+     - -
+     - +4.0
+     - 0
+     - pass
+     - SIGNOFF PASS
+   * - ``trial-top-7a``
+     - ``rsv_top``
+     - clock tree, on placed partition views
+     - -
+     - -
+     - -
+     - -
+     - -
+     - no guide: a placed view's clk pin carries the whole clock net (1,361 fF)
+   * - ``trial-top-7b``
+     - ``rsv_top``
+     - clock tree, on clock-tree partition views
+     - +14.7
+     - -
+     - +5.3
+     - -
+     - -
+     - taps within 18 ps; 10 hold buffers
+   * - ``route-top-7``
+     - ``rsv_top``
+     - GDS, timing ECO (12 threads, 55 minutes)
+     - +7.5 (global routes), +32.8 routed
+     - -
+     - +9.1 (global routes)
+     - 0
+     - 0 (router)
+     - 24,190 cells, 325 hold buffers at global routing
+   * - ``signoff-top-6``
+     - ``rsv_top``
+     - full sign-off on route-top-7 with --record
+     - +14.2
+     - -
+     - -3.7
+     - 0
+     - pass
+     - clocks, IR (1.65% / 1.32%), LVS, electrical pass; FAIL on two stale pending rows
+   * - ``route-top-8``
+     - ``rsv_top``
+     - global routing (stopped)
+     - -12.4
+     - -
+     - +8.1
+     - 0
+     - -
+     - 12 ps more hold uncertainty at slices and landing registers; HB4xp67 on L2 inputs
+   * - ``route-top-9``
+     - ``rsv_top``
+     - global routing; detailed routing killed for memory
+     - -12.4 (global routes)
+     - -
+     - +6.5 (global routes)
+     - 0
+     - -
+     - 12 ps at the slices, 4 ps at the landing registers; 382 hold buffers
+   * - ``signoff-top-7``
+     - ``rsv_top``
+     - full sign-off on route-top-7, pending rows renewed
+     - +14.2
+     - -
+     - -3.7
+     - 0
+     - pass
+     - SIGNOFF OPEN (slack), on views without pin slew limits
+   * - ``respin-top-3``
+     - ``rsv_top``
+     - revision B database and GDS of route-top-7
+     - -
+     - -
+     - -
+     - -
+     - -
+     - base XOR of the two top GDS through M1 empty
+   * - ``signoff-top-b-2``
+     - ``rsv_top``
+     - revision B sign-off of route-top-7 with --record
+     - +14.2
+     - -
+     - -5.3
+     - 0
+     - pass
+     - SIGNOFF FAIL on slack alone (its pending row came after); frozen, levels pass
+   * - ``route-top-10``
+     - ``rsv_top``
+     - GDS, timing ECO, on views with pin slew limits
+     - -8.5 (global routes), +19.3 routed
+     - -
+     - +2.2 (global routes)
+     - 0
+     - 0 (router)
+     - 27,656 cells, 3,615 hold cells (13.1%), spares 1.93%
+   * - ``signoff-top-8``
+     - ``rsv_top``
+     - full sign-off on route-top-10 with --record
+     - -0.1
+     - -
+     - -7.7
+     - 0
+     - pass
+     - SIGNOFF OPEN (slack, electrical: 13 scan-enable pins up to 0.479 ns)
+   * - ``respin-top-4``
+     - ``rsv_top``
+     - revision B database and GDS of route-top-10
+     - -
+     - -
+     - -
+     - -
+     - -
+     - base XOR of the two top GDS through M1 empty
+   * - ``signoff-top-b-3``
+     - ``rsv_top``
+     - revision B sign-off of route-top-10 with --record
+     - -0.1
+     - -
+     - -9.3
+     - 0
+     - pass
+     - SIGNOFF OPEN (slack, electrical); frozen and levels pass
 
 Records
 -------
@@ -600,9 +789,13 @@ Records
   supply nodes, from drop trials on ``route-top-5``'s database.
 - ``top_route_6.rst``: the top with split leaves and the resized grid, and
   its full sign-off run.
+- ``top_gate_taps.rst``: the clock gates made taps of the spine, with
+  two-stage branches.
+- ``top_route_7.rst``: the partitions rebuilt and signed off again, the top
+  on the gate taps, its sign-off runs and the hold trials.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png``. ``rsv_top_clocks.png`` shows the top's clock nets
-of ``route-top-5``.
+``rsv_top_routed.png`` (the top's from ``route-top-10``).
+``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-10``.

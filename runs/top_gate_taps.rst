@@ -1,5 +1,5 @@
-Top clock gates on the spine (prepared, not yet run)
-====================================================
+Top clock gates on the spine
+============================
 
 What ``signoff-top-5`` (on ``route-top-6``) left open in setup: input ports
 into the clock-gate enables (``cmd_data[3]`` into the decoder's queued gate,
@@ -27,11 +27,11 @@ Change in ``flow/rsv_top`` (committed with this record):
   data bits from the strip to the slices' return pins, where the flow's
   estimate was inside its target, with a sign-off over flow ratio up to 1.41.
 
-Not run: this session's machine started without the build cache, so both
-partitions were rebuilt from synthesis to GDS first (``make finish-rsv_slc``
-and ``make finish-rsv_sch``, 8 threads each, side by side; both reached
-``6_final``). The top's run on them (``route-top-7``) was started and
-stopped in synthesis when the session reached its landing time. The change
-is therefore untried: the next top run is judged after the clock tree
-(gate enable slack, skew at the port registers, hold buffer count, FLW 1001
-to 1004 in the CTS log) before it goes on to global routing.
+Not run in the session that wrote it: that session's machine started
+without the build cache, so both partitions were rebuilt from synthesis to
+GDS first, and the top's run was stopped in synthesis at the landing time.
+
+The next session ran it as ``route-top-7`` and ``route-top-10``
+(``runs/top_route_7.rst``): on the tree, setup came to +15.1 ps where
+``route-top-6`` had -24.9 ps, and sign-off read the gate enables passing
+(setup +14.2 ps at SS on ``route-top-7``).
