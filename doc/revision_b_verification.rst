@@ -294,8 +294,13 @@ every layer through M1 against revision A is empty.
 Not run
 ~~~~~~~
 
-The top's revision B was not run through sign-off, and neither was its
-levels check, its flat timing nor its scan shift. The lock check of the
+The top's revision B was run through sign-off on ``route-top-7``
+(``signoff-top-b-2``) and on ``route-top-10`` (``signoff-top-b-3``,
+``runs/respin_revision_b.rst``). The second read SIGNOFF OPEN: the frozen
+comparison with revision A and the levels check pass, and the misses of
+revision A's top stay open (setup -0.1 ps, hold -9.3 ps on the landed bits
+into the slices, slew on 13 scan-enable pins). Its flat timing and its
+scan shift were not run. The lock check of the
 revision B configurations compares the locked files only, because no locked
 limits file carries their names, so their include of the locked limits is
 seen in the files themselves and not checked by sign-off.

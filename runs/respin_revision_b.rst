@@ -328,3 +328,44 @@ analysis wants the partitions' revision B reports at sign-off's default
 folder, and the partitions' runs wrote theirs elsewhere. The top's
 revision B was not run through the other checks, flat timing or the scan
 shift.
+
+Top level, on route-top-7
+-------------------------
+
+The respins were run again on the rebuilt partitions (``respin-slc-8`` on
+``route-slc-5``, ``respin-sch-5`` on ``route-sch-5``), both with 0 router
+violations, and both revision B runs read SIGNOFF PASS (``signoff-slc-b-3``,
+``signoff-sch-b-3``, with ``--record``).
+
+The top's revision B database is no longer a copy of revision A's, which
+sign-off's frozen check refused as the final layout itself. ``make
+respin-rsv_top`` now reads revision A's routed DEF onto the abstracts of the
+respun partitions and writes a database of its own
+(``eco/flow/top_revb.tcl``), then streams the GDS with the respun
+partitions' GDS merged in (``respin-top-3``, on ``route-top-7``)::
+
+    [INFO FLW-1011] top revision B: 136546 instances, 26703 nets from 6_final.def
+    compared 19 layers in 87.7 s
+    PASS base XOR: 19 layers equal
+
+Sign-off of the top's revision B (``signoff-top-b-2``, with ``--record``)
+passed 29 checks, the frozen comparison with revision A (26 items: no
+change to ports, netlist, clock tree, placement, base layers, pins, pin
+order or outline), DRC, LVS, IR (1.65% / 1.32%), the levels check on both
+partitions' revision B reports, the benches (the eligibility and rounding
+targets among them), mutants and coverage among them. It failed ``slack``
+only: hold -5.3 ps at FF on 9 endpoints, the landed bits into ``u_slc2``'s
+return pins that miss by -3.7 ps in revision A, where the respun slice's
+view asks 1.5 ps more hold time (165.3 against 163.8 ps at
+``u_slc2/ret_data[816]``). The pending row for it was written after that
+run, so its verdict reads SIGNOFF FAIL rather than OPEN.
+
+On ``route-top-10``, the top's database from then on, ``make
+respin-rsv_top`` (``respin-top-4``) wrote 140,584 instances and 30,132 nets
+from revision A's DEF, and the base XOR of the two GDS through M1 is empty
+again. Its sign-off (``signoff-top-b-3``, with ``--record``) read SIGNOFF
+OPEN: 28 checks pass, frozen (every item unchanged), levels, DRC, LVS and
+IR (1.65% / 1.32%) among them, and ``slack`` (setup -0.1 ps, hold -9.3 ps
+on 18 endpoints) and ``electrical`` (the 13 scan-enable pins) stay open as
+in revision A.
+
