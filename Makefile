@@ -22,12 +22,17 @@ flow_dir = build/flow/$(1)
 results = $(call flow_dir,$(1))/results/asap7/$(1)/base
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) \
-  NUM_CORES=$(or $(THREADS_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE)' PRE_FILLCELL_TCL=$(CURDIR)/flow/eco/route_eco.tcl \
+  NUM_CORES=$(or $(THREADS_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE)' PRE_FILLCELL_TCL=$(CURDIR)/$(call eco_script,$(1)) \
   $(if $(filter rsv_top,$(1)),VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR))
 
 rtl_dirs = common $(if $(filter rsv_top,$(1)),slc sch top,$(patsubst rsv_%,%,$(1)))
 rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/config.mk constraints/$(1).sdc \
   $(if $(filter rsv_top,$(1)),$(TOP_VIEWS))
+# The timing ECO after detailed routing (the fill step's hook): the SLVT
+# swaps at every level, and at the top a round of hold, slew and setup
+# fixes with routing (flow/eco/top_route_eco.tcl, which sources the first).
+eco_script = flow/eco/$(if $(filter rsv_top,$(1)),top_route_eco.tcl,route_eco.tcl)
+eco_inputs = flow/eco/extract.tcl flow/eco/route_eco.tcl $(if $(filter rsv_top,$(1)),flow/eco/top_route_eco.tcl)
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
@@ -50,7 +55,7 @@ build/flow/%/flow.md5: build/flow/%/rtl.md5 FORCE
 # The timing ECO after detailed routing runs in the flow's fill step, so a
 # change to it redoes the flow from fill on.
 build/flow/%/eco.md5: build/flow/%/flow.md5 FORCE
-	@cat flow/eco/*.tcl | md5sum > $@.new
+	@cat $(call eco_inputs,$*) | md5sum > $@.new
 	@if ! cmp -s $@.new $@; then mv $@.new $@; \
 	  rm -f $(addprefix $(call results,$*)/,5_3_fillcell.odb 5_route.odb 5_route.sdc 6_*); else rm $@.new; fi
 

@@ -435,10 +435,20 @@ picked. The eight one-cycle resets in ``reset`` were added for it, and the
 mutant still passes them, as expected.
 
 The sign-off runs on ``route-top-7`` (``signoff-top-6`` and
-``signoff-top-7``) drew survivors 92 and 93 of the control set. Mutant 93
-sticks the fill flag of entry 13 of SCH's write pick at 1
-(``rtl/sch/rsv_sch_pick.sv``, line 92). It was not analysed, and no test
-was added for it; it stands as a listed weakness of the top's bench.
+``signoff-top-7``) and on ``route-top-11`` (``signoff-top-9``) drew
+survivors 92 and 93 of the control set. Mutant 93 sticks the fill flag of
+entry 13 of SCH's write pick at 1 in the register update alone
+(``rtl/sch/rsv_sch_pick.sv``, line 92), so entry 13 (slice 1, read-ahead
+slot 3) takes slice 1's fill address, channel and region on every cycle,
+while its valid flag still follows the true fill. Read from the RTL, not
+run: the mutant changes a pin only when entry 13 waits in the pick with
+slot 3's sector while slice 1 fills another slot with a different sector,
+which needs all four of slice 1's read-ahead slots taken and entry 13's
+channel held without credit across that fill. Whether any bench workload
+reaches that state was not measured. A case that starves one channel of credit while slice 1's other slots fill
+would show it; it was not written, since a bench change reruns every
+level's sign-off, and the survivor stands as a listed weakness of the
+top's bench.
 
 Slice survivors
 ^^^^^^^^^^^^^^^

@@ -735,6 +735,51 @@ the figure.
      - 0
      - pass
      - SIGNOFF OPEN (slack, electrical); frozen and levels pass
+   * - ``route-top-11``
+     - ``rsv_top``
+     - route-top-10 with the top's timing ECO after detailed routing
+     - +13.1 (ECO's reading)
+     - -
+     - +5.7 (ECO's reading)
+     - 0
+     - 0 (router)
+     - 27,827 cells, 3,786 hold cells (13.6%), 171 of them the ECO's; spares 1.92%
+   * - ``signoff-top-9``
+     - ``rsv_top``
+     - full sign-off on route-top-11 with --record
+     - +7.2
+     - -
+     - +5.7
+     - 0
+     - pass
+     - SIGNOFF PASS (29 checks); port-register skew 42.6 ps
+   * - ``respin-top-5``
+     - ``rsv_top``
+     - revision B database and GDS of route-top-11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - base XOR of the two top GDS through M1 empty (after the stale klayout.lyt was made again)
+   * - ``signoff-top-b-4``
+     - ``rsv_top``
+     - revision B sign-off of route-top-11 with --record
+     - +7.2
+     - -
+     - +5.1
+     - 0
+     - pass
+     - SIGNOFF PASS (30 checks); frozen and levels pass
+   * - ``flat-top-11``
+     - all
+     - flat timing on route-top-11, route-slc-5, route-sch-5
+     - -14.6
+     - -160.4
+     - -3.0
+     - -
+     - -
+     - FAIL: port budgets count from a reference 17 to 24 ps later than sign-off's; shift mode passes
 
 Records
 -------
@@ -793,9 +838,12 @@ Records
   two-stage branches.
 - ``top_route_7.rst``: the partitions rebuilt and signed off again, the top
   on the gate taps, its sign-off runs and the hold trials.
+- ``top_route_11.rst``: the top's timing ECO on the routed database, its
+  sign-off pass, and the slices' routed clock arrivals behind flat timing.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-10``).
-``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-10``.
+``rsv_top_routed.png`` (the top's from ``route-top-11``, the flow's own
+picture of the final routing).
+``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-11``.

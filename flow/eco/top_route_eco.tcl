@@ -1,0 +1,360 @@
+# The top's timing ECO after detailed routing, before fill
+#
+# First the setup and slew swaps of every level (route_eco.tcl), then the
+# top's own round on the routed database:
+#   - hold: a delay cell in front of each endpoint whose hold slack at the
+#     fast corner is under the target, where the endpoint's setup slack at
+#     the slow corner allows it. The landed bits run from the strip to all
+#     four slices, and a hold buffer at their driver delays every slice; a
+#     cell at the one pin delays that slice alone.
+#   - slew: a load of the scan-enable tree whose slew at the slow corner
+#     comes near the limit moves to the nearest leaf of the tree. The tree
+#     is cut into groups at global placement, and the clock spine later
+#     places the landing gates and registers away from their group.
+#   - routing: the new cells are legalized with every other cell locked, the
+#     wires of the changed nets are taken out, and the global and detailed
+#     routers route them again.
+# Timing is read from the flow's extraction of the routed wires, a corner at
+# a time, against the SDC read again once the tree is built, so that port
+# budgets count from the tree's mean arrival as in sign-off.
+
+# Sign-off's functional mode, in which scan_en is held at 0: the flow's own
+# reading, with scan_en free, mixes shift paths at the functional period
+# into hold. Shift-mode hold at the slices' pins is the same path as in the
+# functional mode.
+# The scan-enable tree names each buffer and its output net alike. The
+# extraction then writes nodes that the timer reads as the buffer's pins, and
+# those nets lose their parasitics: the clock spine's nets too, whose
+# buffers and nets share names, so that the routed reading of route-top-10
+# gave -50 ps of hold where sign-off read -7.7 ps. The final report renames
+# them in any case.
+source $::env(FLOW_SCRIPTS)/common/net_names.tcl
+
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+set_propagated_clock [all_clocks]
+read_sdc $::env(RSV_SDC)
+set_propagated_clock [all_clocks]
+unset ::env(SIGNOFF_MODE)
+
+source [file join [file dirname [info script]] route_eco.tcl]
+
+namespace eval ::rsv_eco {
+  variable block [ord::get_db_block]
+  variable db [ord::get_db]
+  variable dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  # Hold slack wanted at the fast corner, and setup slack kept at the slow
+  # one. Flat timing read hold inside the slices 3.3 ps worse than the
+  # views at their pins (route-top-10), so the target is 8 ps.
+  variable hold_target 8.0
+  variable setup_keep 30.0
+  # slew over which a scan-enable load moves, against the 320 ps limit
+  variable slew_limit 288.0
+  # delay cells, fastest first
+  variable delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  variable touched {}
+  variable added {}
+}
+
+proc ::rsv_eco::extract {} {
+  variable block
+  set scratch $::env(RESULTS_DIR)/5_2_top_eco
+  write_db $scratch.odb
+  exec env RSV_ECO_DATABASE=$scratch.odb RSV_ECO_SPEF=$scratch.spef \
+    openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    [file join [file dirname [info script]] extract.tcl] >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $scratch.spef
+  }
+  file delete $scratch.odb $scratch.spef
+}
+
+proc ::rsv_eco::slack {pin side corner} {
+  set worst 1e30
+  foreach path_end [find_timing_paths -to $pin -path_delay $side -corner $corner -group_path_count 1] {
+    set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+  }
+  return $worst
+}
+
+proc ::rsv_eco::centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc ::rsv_eco::iterm_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    utl::error FLW 1020 "no instance pin for [get_full_name $pin]"
+  }
+  return $iterm
+}
+
+# a delay cell between the net and one load pin, placed next to the pin
+proc ::rsv_eco::delay_cell {iterm master index} {
+  variable block
+  variable dbu
+  variable touched
+  variable added
+  set net [$iterm getNet]
+  set inst [odb::dbInst_create $block $master "hold_eco_$index"]
+  set out [odb::dbNet_create $block "hold_eco_net_$index"]
+  $iterm disconnect
+  $iterm connect $out
+  [$inst findITerm Y] connect $out
+  [$inst findITerm A] connect $net
+  # next to the pin, a few microns towards the net's driver
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    lassign [centre [$iterm getInst]] x y
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [centre [$driver getInst]] dx dy
+    set length [expr {hypot($dx - $x, $dy - $y)}]
+    if {$length > 0} {
+      set step [expr {min($length, 4.0 * $dbu)}]
+      set x [expr {int($x + ($dx - $x) * $step / $length)}]
+      set y [expr {int($y + ($dy - $y) * $step / $length)}]
+    }
+  }
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  lappend touched [$net getName] [$out getName]
+  lappend added $inst
+  return $inst
+}
+
+# The endpoints and their slack are read before any edit: once a net is
+# cut, its extracted parasitics no longer match it, and the timer is not
+# asked again until the new wires are extracted. A BUFx2 adds up to 10 ps
+# at the fast corner and 25 at the slow one, an HB4xp67 about 36 and 90
+# (route-top-10's routed reading); the BUFx2 gained as little as 0.4 ps on
+# one pin of a trial on route-top-10, whose rerouted net came out shorter,
+# so it serves only the endpoints within 4 ps of the target.
+proc ::rsv_eco::plan_hold {} {
+  variable hold_target
+  variable setup_keep
+  # find_timing_paths takes its slack bound in the user's unit (ps), and
+  # each call frees the path ends of the one before
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $hold_target] {
+    lappend ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+  }
+  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at the fast corner" [llength $ends] $hold_target]
+  set plan {}
+  foreach end $ends {
+    lassign $end pin hold
+    set name [get_full_name $pin]
+    set setup [slack $pin max slow]
+    set need [expr {$hold_target - $hold}]
+    if {$need <= 4.0 && $setup - 30.0 >= $setup_keep} {
+      set cell BUFx2_ASAP7_75t_L
+    } elseif {$need <= 30.0 && $setup - 100.0 >= $setup_keep} {
+      set cell HB4xp67_ASAP7_75t_L
+    } elseif {$setup - 30.0 >= $setup_keep} {
+      set cell BUFx2_ASAP7_75t_L
+    } else {
+      utl::warn FLW 1022 [format "%s: hold %.1f ps, setup %.1f ps: no delay cell fits" $name $hold $setup]
+      continue
+    }
+    utl::info FLW 1024 [format "%s: hold %.1f ps, setup %.1f ps, %s" $name $hold $setup $cell]
+    lappend plan [list $pin $cell]
+  }
+  return $plan
+}
+
+proc ::rsv_eco::fix_hold {plan} {
+  variable db
+  set index 0
+  foreach item $plan {
+    lassign $item pin cell
+    set master [$db findMaster $cell]
+    if {$master eq "NULL"} {
+      utl::error FLW 1023 "no master $cell"
+    }
+    delay_cell [iterm_of $pin] $master $index
+    incr index
+  }
+  utl::info FLW 1025 "hold: $index delay cells placed"
+}
+
+# Loads of the scan-enable tree near the slew limit: one farther than
+# `far` from its leaf buffer moves to the nearest other leaf, and each leaf
+# buffer that keeps such a load, or takes a moved one, goes from BUFx4 to
+# BUFx8. Slews are read once, before any edit.
+proc ::rsv_eco::fix_scan_enable_slew {} {
+  variable block
+  variable db
+  variable dbu
+  variable slew_limit
+  variable touched
+  variable added
+  set far [expr {60.0 * $dbu}]
+  # leaf nets of the tree and their buffers' places
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![string match scan_en*_tree0_*_out [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set leaves [$net getName] [centre [$driver getInst]]
+  }
+  utl::info FLW 1026 "[dict size $leaves] leaf nets in the scan-enable tree"
+  set over {}
+  dict for {name place} $leaves {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew >= $slew_limit} {
+        lappend over [list $iterm $name $slew]
+      }
+    }
+  }
+  set moved 0
+  set upsize {}
+  foreach item $over {
+    lassign $item iterm from slew
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [centre [$iterm getInst]] x y
+    }
+    lassign [dict get $leaves $from] fx fy
+    set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {abs($fx - $x) + abs($fy - $y) <= $far} {
+      dict set upsize $from 1
+      utl::info FLW 1027 [format "%s: %.1f ps of slew on %s, its buffer goes to BUFx8" $label $slew $from]
+      continue
+    }
+    set best ""
+    set best_length 1e30
+    dict for {name place} $leaves {
+      if {$name eq $from} continue
+      lassign $place lx ly
+      set length [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$length < $best_length} {
+        set best $name
+        set best_length $length
+      }
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    lappend touched $from $best
+    dict set upsize $best 1
+    incr moved
+    utl::info FLW 1027 [format "%s: %.1f ps of slew on %s, now on %s, whose buffer is %.1f um away" \
+      $label $slew $from $best [expr {$best_length / double($dbu)}]]
+  }
+  foreach name [dict keys $upsize] {
+    set buffer [[[$block findNet $name] getFirstOutput] getInst]
+    # route_eco.tcl may have made it SLVT already
+    if {[regexp {^BUFx4_ASAP7_75t_(L|SL)$} [[$buffer getMaster] getName] -> vt]} {
+      $buffer swapMaster [$db findMaster BUFx8_ASAP7_75t_$vt]
+      lappend added $buffer
+      lappend touched $name [[[$buffer findITerm A] getNet] getName]
+    }
+  }
+  utl::info FLW 1028 "scan enable: $moved loads moved, [dict size $upsize] leaf buffers to BUFx8"
+}
+
+# legalize the new cells alone, then route the changed nets again
+proc ::rsv_eco::reroute {} {
+  variable block
+  variable touched
+  variable added
+  if {![llength $touched]} {
+    utl::info FLW 1029 "top ECO: no net changed"
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_connect
+
+  set names [lsort -unique $touched]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 1030 "top ECO: [llength $added] cells added, [llength $names] nets to route again"
+  global_route -end_incremental -verbose
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_top_eco_drc.rpt -verbose 1 -droute_end_iter 64
+  if {![design_is_routed]} {
+    utl::error FLW 1031 "top ECO: unrouted nets after detailed routing"
+  }
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 1032 "top ECO: the router left $violations violations"
+  }
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+::rsv_eco::extract
+set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
+::rsv_eco::fix_scan_enable_slew
+::rsv_eco::fix_hold $::rsv_eco::hold_plan
+::rsv_eco::reroute
+
+# Setup: the cells of each path under the margin at the slow corner go to
+# their SLVT twins, which share footprint and pins, so no wire changes. This
+# is route_eco.tcl's swap, with its slack bound in ps: that script passes
+# the bound in seconds, so it swaps only for negative slack.
+proc ::rsv_eco::fix_setup {} {
+  variable db
+  variable block
+  set margin 4.0
+  set swapped 0
+  for {set round 0} {$round < 6} {incr round} {
+    set candidates {}
+    set paths 0
+    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $margin] {
+      incr paths
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+        if {[regexp {^(clkbuf|clk_|delaybuf|cts)} [$inst getName]]} continue
+        set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          dict set candidates [$inst getName] $twin
+        }
+      }
+    }
+    if {![dict size $candidates]} break
+    dict for {name twin} $candidates {
+      [$block findInst $name] swapMaster $twin
+      incr swapped
+    }
+    utl::info FLW 1034 [format "setup round %d: %d paths under %.1f ps, %d cells to SLVT" \
+      $round $paths $margin [dict size $candidates]]
+  }
+  utl::info FLW 1035 "setup: $swapped cells to SLVT"
+}
+
+# the result, on the new wires
+::rsv_eco::extract
+::rsv_eco::fix_setup
+report_checks -path_delay min -corner fast -group_path_count 5 -format end
+report_checks -path_delay max -corner slow -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators
+utl::info FLW 1033 [format "top ECO: setup %.1f ps, hold %.1f ps" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
