@@ -9,12 +9,13 @@ carries eight engines, one per group of four L2 slices, and each engine is
 placed and connected as described here. What the ports do is given in the
 interface specification.
 
-Figures marked *provisional* come from the first full pass of the flow (the
-partitions from ``route-slc-3`` and ``route-sch-2``, the top from
-``route-top-3``, and their sign-off runs). The closure runs rebuild every
-level, and may change the outline within the limits below, so these figures
-will be replaced when those runs land. The top does not yet pass sign-off,
-so its timing, clock and IR figures are misses, not guarantees.
+The figures come from the final runs of each level (the slice from
+``route-slc-5``, SCH from ``route-sch-5``, the top from ``route-top-12``)
+and their sign-off runs, all of which read SIGNOFF PASS in both revisions.
+Flat timing across the hierarchy, a check of the project's own, still
+fails by up to 11.6 ps (setup at SS on the scan inputs into one slice in
+the functional mode) and 1.9 ps (hold at SS on one slice's outputs into
+the write mux); the README lists it, and the block is not released.
 
 Hand-off views
 --------------
@@ -72,12 +73,12 @@ the south edge has none. Pin shapes are 0.024 um wide and reach
      - Edge
      - Layer
      - Pins
-     - Span along the edge (provisional)
+     - Span of the pin centres along the edge
    * - ``l2_*`` (four L2 ports)
      - west
      - M4
      - 1,308
-     - y = 45.4 to 329.5 um
+     - y = 45.8 to 329.3 um
    * - ``wr_*`` (write port and credits)
      - east
      - M4
@@ -92,7 +93,7 @@ the south edge has none. Pin shapes are 0.024 um wide and reach
      - north
      - M5
      - 2
-     - x = 1 to 39.5 um, above the west strip
+     - x = 39.4 to 39.5 um, above the west strip
    * - ``VDD``, ``VSS``
      - whole die
      - M9
@@ -103,8 +104,10 @@ The edge and layer of every pin group are fixed by the floorplan. The exact
 pin positions come from the pin placer and can move in each run, so the chip
 should route to them from the abstract rather than from this table.
 
-The closure runs keep the outline a rectangle of at most 95,310 um2, 1.4 to
-1.6 times as tall as it is wide, with the same pin edges and layers.
+The spans were read from the top's abstract in the hand-off of
+``route-top-12``. The outline is 253.584 by 375.84 um (95,307 um2,
+1.48 times as tall as it is wide), inside the specification's limits of
+95,310 um2 and 1.4 to 1.6.
 
 Blockages and keep-outs
 -----------------------
@@ -165,10 +168,10 @@ write crossbar spends most of the cycle on its own wire and arbitration.
 Delays count from the mean clock arrival at the engine's registers, not
 from the ``clk`` pin. A chip register that drives or captures an engine port
 must therefore be clocked at about the engine's insertion delay after the
-edge at the engine's ``clk`` pin. For example, with the provisional figure
-below, the chip's flop that drives ``l2_0_ret_data`` at SS must see its
-clock about 636 ps after the engine's ``clk`` pin does, and its data must
-then reach the pin within 424 ps of that.
+edge at the engine's ``clk`` pin. For example, with the figure below, the
+chip's flop that drives ``l2_0_ret_data`` at SS must see its clock about
+615 ps after the engine's ``clk`` pin does, and its data must then
+reach the pin within 424 ps of that.
 
 Clock
 -----
@@ -181,28 +184,29 @@ tree drives those pins and the top's own registers.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Figure at SS (provisional)
+   * - Figure at SS
      - ``rsv_top``
      - ``rsv_slc``
      - ``rsv_sch``
    * - mean insertion delay to the registers
-     - 684.4 ps (TT 518.4, FF 422.1)
+     - 615 ps
      - 293.0 ps
      - 240.5 ps
    * - skew at the port registers (limit 47.2 ps)
-     - 39.9 ps
+     - 43.7 ps
      - 26.5 ps
      - 23.4 ps
    * - run
-     - ``signoff-top-5``
-     - ``signoff-slc-3``
-     - ``signoff-sch-9``
+     - ``signoff-top-10``
+     - ``signoff-slc-4``
+     - ``signoff-sch-10``
 
-The top's tree is built by region from the floorplan, with each
+The top's tree is a spine with taps, built from the floorplan, with each
 partition's pin padded so that its own mean insertion delay lands on the
-top's mean (the specification, section Top clock tree). All 2,838 port
-registers of the top lie within 40 ps of the mean at every corner in
-``signoff-top-5``.
+top's mean (the specification, section Top clock tree). After routing, the
+taps of three slices lost pad stages again (``route-top-12``,
+``runs/top_route_11.rst``), and flat timing reads every partition's mean
+register arrival within 17 ps of the top's at FF and SS.
 The top's Liberty view carries the tree's
 insertion delay as the model's clock latency, so chip timing with that view
 sees it without further constraints.
@@ -276,30 +280,30 @@ chip's own.
 
    * - Level
      - Share
-     - VDD (provisional)
-     - VSS (provisional)
+     - VDD
+     - VSS
      - Run
    * - ``rsv_slc``
      - 0.75%
-     - 0.70%
-     - 0.55%
-     - ``signoff-slc-2``
+     - 0.69%
+     - 0.67%
+     - ``signoff-slc-4``
    * - ``rsv_sch``
      - 0.75%
+     - 0.52%
      - 0.41%
-     - 0.40%
-     - ``signoff-sch-4``
+     - ``signoff-sch-10``
    * - ``rsv_top``
      - 1.75%
-     - 3.77%
-     - 15.1%
-     - ``signoff-top-1``
+     - 1.65% on VDD and 1.32% on VSSVDD
+     - 1.65% on VDD and 1.32% on VSSVSS
+     - ``signoff-top-10``
 
-The top's VSS drop is worst at a clock buffer in the channel between
-``u_slc1`` and ``u_slc2``, and the closure runs rework the top's lower grid
-in the strip and channels. The engine drew 186.3 mW at TT on the testbench's
-sustained workload (``signoff-top-1``), of which each slice took 35.1 mW and
-SCH 11.8 mW.
+Each rail's drops add up to at most 1.65% on VDD and 1.32% on VSSSUM over the levels (the top's and the
+worst partition's), against the 2.5% of the specification. The engine drew
+187.8 mW at TT on the testbench's sustained workload (``signoff-top-10``),
+of which each slice took 34.8 mW (``signoff-slc-4``) and SCH 11.8 mW
+(``signoff-sch-10``).
 
 Scan
 ----
@@ -326,7 +330,8 @@ high, and every clock gate is open while it is. In functional mode
      - the top's own logic
      -
 
-Chains hold 467 to 936 flops (provisional, ``route-top-3``), and a shift
+Chains hold 467 to 936 flops (``route-slc-5``, ``route-sch-5``,
+``route-top-12``), and a shift
 through every chain of the top with the partitions' netlists passes. The
 scan flops (``SDFH``) have only an inverted output, so each stage inverts
 the shifted bit, and the pattern tool must take each chain's polarity from

@@ -780,6 +780,51 @@ the figure.
      - -
      - -
      - FAIL: port budgets count from a reference 17 to 24 ps later than sign-off's; shift mode passes
+   * - ``route-top-12``
+     - ``rsv_top``
+     - route-top-10 with the ECO stage and the late slice taps' pads off
+     - +11.4 (ECO's reading)
+     - -
+     - +3.9 (ECO's reading, both corners)
+     - 0
+     - 0 (router)
+     - 27,719 cells, 3,682 hold cells (13.3%), 67 of them the ECO's; spares 1.92%
+   * - ``signoff-top-10``
+     - ``rsv_top``
+     - full sign-off on route-top-12 with --record
+     - +6.3
+     - -
+     - +3.9
+     - 0
+     - pass
+     - SIGNOFF PASS (29 checks); port-register skew 43.7 ps
+   * - ``respin-top-6``
+     - ``rsv_top``
+     - revision B database and GDS of route-top-12
+     - -
+     - -
+     - -
+     - -
+     - -
+     - base XOR of the two top GDS through M1 empty
+   * - ``signoff-top-b-5``
+     - ``rsv_top``
+     - revision B sign-off of route-top-12 with --record
+     - +6.7
+     - -
+     - +3.9
+     - 0
+     - pass
+     - SIGNOFF PASS (30 checks); frozen and levels pass
+   * - ``flat-top-12``
+     - all
+     - flat timing on route-top-12, route-slc-5, route-sch-5
+     - -11.6
+     - -27.5
+     - -1.9 (SS)
+     - -
+     - -
+     - FAIL: scan_in into u_slc3's first scan flops in the functional mode; u_slc2's read-ahead into the write mux at SS
 
 Records
 -------
@@ -839,11 +884,12 @@ Records
 - ``top_route_7.rst``: the partitions rebuilt and signed off again, the top
   on the gate taps, its sign-off runs and the hold trials.
 - ``top_route_11.rst``: the top's timing ECO on the routed database, its
-  sign-off pass, and the slices' routed clock arrivals behind flat timing.
+  sign-off pass, the slices' routed clock arrivals behind flat timing, and
+  the late slice taps' pads taken off in ``route-top-12``.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-11``, the flow's own
+``rsv_top_routed.png`` (the top's from ``route-top-12``, the flow's own
 picture of the final routing).
-``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-11``.
+``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-12``.

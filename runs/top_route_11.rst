@@ -1,5 +1,5 @@
-Top timing ECO on the routed database: route-top-11
-===================================================
+Top timing ECO on the routed database: route-top-11 and route-top-12
+====================================================================
 
 ``route-top-10`` left sign-off three misses (``signoff-top-8``): hold
 -7.7 ps at FF on 13 landed bits into the slices' return pins, setup
@@ -183,8 +183,73 @@ hold in the functional mode (hold from the slices into the top +10.6 ps at
 FF, +9.3 ps at SS), but moves the slices only about 15 to 25 ps; one from
 ``u_slc1`` and two from ``u_slc2`` and ``u_slc3``, which would match the
 flat means, put hold from those slices into the top at -2.7 ps (FF) and
--13.6 ps (SS), and setup from the top into a slice at +3.9 ps. So the taps
-are not changed in this run: a rebalance of the routed taps has to come
-with hold repair on the slices' outputs in the same round, or the balance
-at global routing has to allow for the routed spine. That is the next step
-for flat timing, whose row stays in ``signoff/pending``.
+-13.6 ps (SS), and setup from the top into a slice at +3.9 ps. One pad from ``u_slc1``'s
+tap, one from ``u_slc2``'s and two from ``u_slc3``'s kept every check of
+the functional and shift modes in the same what-if: hold from the slices
+into the top +10.6 ps at FF and +9.3 ps at SS, setup from the top into
+``u_slc3`` +3.9 ps at SS.
+
+route-top-12: the late taps lose pad stages
+-------------------------------------------
+
+``route-top-12`` runs the ECO stage again on ``route-top-10``'s routed
+database with that rebalance in it: the pad stages to come off
+(``tap_pads`` in ``flow/eco/top_route_eco.tcl``: ``u_slc1`` 1, ``u_slc2``
+1, ``u_slc3`` 2, from the flat means above) are timed as gone while the
+hold repair is planned, hold is planned at both corners (sign-off checks
+it at each), and the stages are then taken out with the other edits, their
+clock nets routed again with the rest. The counts are the flat means'
+offsets, since the views' recorded insertion overstates the slices' own in
+the top by 13 to 22 ps; they belong to this database and are to be measured
+again on any other.
+
+- 71 endpoints under 8 ps at either corner; 67 delay cells (56 BUFx2,
+  11 HB4xp67), the same scan-enable moves and resizes, 4 pad stages off,
+  147 nets routed again (violations 574, 158, 104, 2, 0), 1 cell to SLVT.
+  The stage's reading: setup +11.4 ps, hold +3.9 ps.
+- 27,719 cells, 3,682 hold cells (13.3%), spares 1.92%, SLVT 8.3%;
+  targets pass, the scan shift passes through all 52 chains, and the base
+  XOR of the two revisions' top GDS is empty (``respin-top-6``).
+- Sign-off (``signoff-top-10``, with ``--record``) reads SIGNOFF PASS, 29
+  checks: setup +6.3 ps at SS, hold +3.9 ps at FF (+14.4 ps at SS),
+  port-register skew 43.7 ps at SS, clock slew 34.6 ps at TT, static drop
+  1.65% (VDD) and 1.32% (VSS), DRC and LVS clean. Revision B: ``signoff-top-b-5`` reads SIGNOFF PASS, 30 checks, the frozen comparison with revision A among them, setup +6.7 ps and hold +3.9 ps.
+- Flat means after it, in ps:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Group
+       - FF
+       - SS
+     * - top registers
+       - 378.4
+       - 615.2
+     * - ``u_slc0``
+       - 373.1
+       - 613.3
+     * - ``u_slc1``
+       - 380.3
+       - 609.7
+     * - ``u_slc2``
+       - 395.8
+       - 623.2
+     * - ``u_slc3``
+       - 390.0
+       - 603.4
+
+  The slices now lie within 23 ps of each other at FF and 20 ps at SS
+  (44 and 37 ps before), and within 17 ps of the top's registers.
+- Flat timing (``flat-top-12``) still fails, on other paths: setup
+  -11.6 ps at SS on 5 endpoints, all ``scan_in`` ports into ``u_slc3``'s
+  first scan flops in the functional mode, whose capture is now 47 ps
+  earlier; hold -1.9 ps at SS on 4 endpoints, ``u_slc2``'s read-ahead
+  sector bits into the write mux, which the stage's reading on the views
+  did not put under its 8 ps target, so they got no delay cell. Hold at FF and both shift-mode checks
+  pass.
+
+The scan-input paths are the finding of the closure issue's fourth item:
+in the functional mode ``scan_en`` is held at 0, and the slice's first scan
+flop takes its SI pin's setup check all the same. The next step is
+structural: buffer the chain inputs along their route, or end the top's
+chain feed next to the slice's scan pins, rather than an exception.

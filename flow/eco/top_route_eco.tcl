@@ -11,6 +11,9 @@
 #     comes near the limit moves to the nearest leaf of the tree. The tree
 #     is cut into groups at global placement, and the clock spine later
 #     places the landing gates and registers away from their group.
+#   - clock: the taps of the slices that the routed spine makes late lose
+#     pad stages (see tap_pads below), and the hold that this takes from
+#     the paths out of those slices is planned with the rest.
 #   - routing: the new cells are legalized with every other cell locked, the
 #     wires of the changed nets are taken out, and the global and detailed
 #     routers route them again.
@@ -50,6 +53,14 @@ namespace eval ::rsv_eco {
   variable setup_keep 30.0
   # slew over which a scan-enable load moves, against the 320 ps limit
   variable slew_limit 288.0
+  # Pad stages (BUFx4) taken off the front of each late partition tap. The
+  # taps are balanced at global routing on the views' mean arrival; after
+  # detailed routing, flat timing on route-top-11 read the registers of
+  # u_slc1, u_slc2 and u_slc3 16, 31 and 38 ps (mean of FF and SS) behind
+  # the top's own, and a pad stage is about 15 ps at FF and 26 ps at SS.
+  # The views' recorded insertion overstates the slices' own in the top's
+  # context by 13 to 22 ps, so the counts come from the flat means.
+  variable tap_pads {slc1 1 slc2 1 slc3 2}
   # delay cells, fastest first
   variable delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   variable touched {}
@@ -136,33 +147,81 @@ proc ::rsv_eco::plan_hold {} {
   variable hold_target
   variable setup_keep
   # find_timing_paths takes its slack bound in the user's unit (ps), and
-  # each call frees the path ends of the one before
+  # each call frees the path ends of the one before. Hold is read at both
+  # corners, since sign-off checks it at each.
   set ends {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
-    -endpoint_path_count 1 -slack_max $hold_target] {
-    lappend ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]]]
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $hold_target] {
+      dict set ends [get_full_name [$path_end pin]] [$path_end pin]
+    }
   }
-  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at the fast corner" [llength $ends] $hold_target]
+  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at either corner" [dict size $ends] $hold_target]
   set plan {}
-  foreach end $ends {
-    lassign $end pin hold
-    set name [get_full_name $pin]
+  dict for {name pin} $ends {
+    set fast [slack $pin min fast]
+    set slow [slack $pin min slow]
     set setup [slack $pin max slow]
-    set need [expr {$hold_target - $hold}]
-    if {$need <= 4.0 && $setup - 30.0 >= $setup_keep} {
+    set need_fast [expr {$hold_target - $fast}]
+    set need_slow [expr {$hold_target - $slow}]
+    if {$need_fast <= 4.0 && $need_slow <= 15.0 && $setup - 30.0 >= $setup_keep} {
       set cell BUFx2_ASAP7_75t_L
-    } elseif {$need <= 30.0 && $setup - 100.0 >= $setup_keep} {
+    } elseif {$need_fast <= 30.0 && $need_slow <= 80.0 && $setup - 100.0 >= $setup_keep} {
       set cell HB4xp67_ASAP7_75t_L
     } elseif {$setup - 30.0 >= $setup_keep} {
       set cell BUFx2_ASAP7_75t_L
     } else {
-      utl::warn FLW 1022 [format "%s: hold %.1f ps, setup %.1f ps: no delay cell fits" $name $hold $setup]
+      utl::warn FLW 1022 [format "%s: hold %.1f ps (FF), %.1f ps (SS), setup %.1f ps: no delay cell fits" \
+        $name $fast $slow $setup]
       continue
     }
-    utl::info FLW 1024 [format "%s: hold %.1f ps, setup %.1f ps, %s" $name $hold $setup $cell]
+    utl::info FLW 1024 [format "%s: hold %.1f ps (FF), %.1f ps (SS), setup %.1f ps, %s" $name $fast $slow $setup $cell]
     lappend plan [list $pin $cell]
   }
   return $plan
+}
+
+# The tap pads to come off are timed as gone (no delay through them) for the
+# plan, and taken out before the other edits.
+proc ::rsv_eco::assume_tap_pads {} {
+  variable tap_pads
+  variable block
+  foreach {tap count} $tap_pads {
+    for {set index 0} {$index < $count} {incr index} {
+      set name clk_pad_${tap}_$index
+      if {[$block findInst $name] eq "NULL"} {
+        utl::error FLW 1036 "no pad stage $name"
+      }
+      foreach corner $::env(CORNERS) {
+        set_assigned_delay -corner $corner -cell -from [get_pins $name/A] -to [get_pins $name/Y] 0.0
+      }
+    }
+  }
+}
+
+proc ::rsv_eco::remove_tap_pads {} {
+  variable tap_pads
+  variable block
+  variable touched
+  set removed 0
+  foreach {tap count} $tap_pads {
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [$block findInst clk_pad_${tap}_$index]
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      lappend touched [$input getName]
+      incr removed
+    }
+  }
+  utl::info FLW 1037 "clock: $removed pad stages taken off the taps ($tap_pads)"
 }
 
 proc ::rsv_eco::fix_hold {plan} {
@@ -290,7 +349,7 @@ proc ::rsv_eco::reroute {} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  utl::info FLW 1030 "top ECO: [llength $added] cells added, [llength $names] nets to route again"
+  utl::info FLW 1030 "top ECO: [llength $added] cells added or resized, [llength $names] nets to route again"
   global_route -end_incremental -verbose
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_top_eco_drc.rpt -verbose 1 -droute_end_iter 64
   if {![design_is_routed]} {
@@ -308,8 +367,10 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 ::rsv_eco::extract
+::rsv_eco::assume_tap_pads
 set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
 ::rsv_eco::fix_scan_enable_slew
+::rsv_eco::remove_tap_pads
 ::rsv_eco::fix_hold $::rsv_eco::hold_plan
 ::rsv_eco::reroute
 
