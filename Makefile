@@ -36,7 +36,7 @@ eco_inputs = flow/eco/extract.tcl flow/eco/route_eco.tcl $(if $(filter rsv_top,$
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff signoff-all targets targets-bad-inputs ir-sum scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff signoff-all signoff-checks targets targets-bad-inputs ir-sum scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -176,14 +176,34 @@ early-synth-%: synth-%
 	signoff run signoff/$*.toml --early $(call results,$*)/1_2_yosys.v
 early: early-placed-rsv_slc early-synth-rsv_sch early-synth-rsv_top
 
-# make signoff builds every level to GDS, writes the partitions' views from
-# their routed databases, builds the top on them, and runs the sign-off
-# command and the project's own checks on the results.
+# make signoff rebuilds both revisions of every level and judges them, in
+# phases, so that no two flows ever work in one level's folder at once:
+#   1. both partitions' flows to GDS, side by side, and their floorplan checks
+#   2. the top's flow on the partitions' routed views, beside the partitions'
+#      sign-off, their revision B respins and sign-off; then the top's
+#      sign-off beside its revision B database and sign-off
+#   3. the project's own checks of both revisions, the hand-off views and
+#      the base-layer XOR of the two top-level GDS
+# Each phase runs when an earlier one failed (-k), and make signoff fails
+# if any did. Sign-off records its figures in runs/signoff.csv.
+SIGNOFF_RECORD ?=
 signoff-%: finish-%
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_RECORD)
+# The top's levels and drop checks read the partitions' sign-off reports,
+# and it is judged on the views written from their routed databases.
+signoff-rsv_top: finish-rsv_top views signoff-rsv_slc signoff-rsv_sch
+	signoff run signoff/rsv_top.toml $(SIGNOFF_RECORD)
 signoff:
-	$(MAKE) VIEW_SOURCE=6_final signoff-all
-signoff-all: check-floorplan $(addprefix signoff-,$(LEVELS)) targets scan fourstate flat-timing \
+	@status=0; \
+	$(MAKE) -k -j2 finish-rsv_slc finish-rsv_sch || status=1; \
+	$(MAKE) -k VIEW_SOURCE=6_final check-floorplan-rsv_slc check-floorplan-rsv_sch views $(TOP_VIEWS) || status=1; \
+	$(MAKE) -k -j4 VIEW_SOURCE=6_final SIGNOFF_RECORD=--record signoff-rsv_top revision-b-signoff-rsv_top || status=1; \
+	$(MAKE) -k VIEW_SOURCE=6_final check-floorplan-rsv_top signoff-checks revision-b-checks handoff xor xor-bad-input \
+	  || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a phase failed, see above"; fi; \
+	exit $$status
+signoff-all: check-floorplan $(addprefix signoff-,$(LEVELS)) signoff-checks
+signoff-checks: targets scan fourstate flat-timing \
   targets-bad-inputs scan-bad-input fourstate-bad-input flat-timing-bad-input
 
 # the targets that sign-off does not measure, on each level's final database
@@ -198,9 +218,12 @@ targets-bad-inputs:
 
 # each rail's static drop, the top's and the worst partition's added up,
 # from the sign-off reports of the three levels
-ir-sum: $(addprefix signoff-,$(LEVELS))
+ir-sum: $(foreach level,$(LEVELS),build/signoff/$(level)/report.json)
 	python3 scripts/targets/ir_sum.py --top build/signoff/rsv_top/report.json \
 	  --partition rsv_slc build/signoff/rsv_slc/report.json --partition rsv_sch build/signoff/rsv_sch/report.json
+
+build/signoff/%/report.json:
+	@echo "FAIL $@ is missing: run make signoff-$* first"; exit 1
 
 # scan shift through every chain of a level's final netlist, the top's with
 # the partitions' netlists

@@ -107,6 +107,18 @@ respin-rsv_slc respin-rsv_sch: respin-%:
 	$(call respin_orfs,$*) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) respin-timing-$*
 
+# The respun databases, for make signoff: each partition's after its
+# revision A flow and its revision B synthesis, which work in the same
+# folders and so run one at a time; the top's after its own flow and the
+# respun partitions' views.
+respin_again = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+$(call revision_b_results,rsv_slc)/6_final.odb: | finish-rsv_slc revision-b-synth-rsv_slc
+	$(respin_again) respin-rsv_slc
+$(call revision_b_results,rsv_sch)/6_final.odb: | finish-rsv_sch revision-b-synth-rsv_sch
+	$(respin_again) respin-rsv_sch
+$(call revision_b_results,rsv_top)/6_final.odb: | finish-rsv_top revision-b-views-rsv_slc revision-b-views-rsv_sch
+	$(respin_again) respin-rsv_top
+
 # setup and hold at the changed logic in both revisions, a corner a session
 respin-timing-rsv_slc respin-timing-rsv_sch: respin-timing-%:
 	for revision in base revb; do for corner in slow fast; do \

@@ -91,7 +91,17 @@ revision-b-views-%: $(REVISION_B_VIEW_DIR)/%.lef $(REVISION_B_VIEW_DIR)/%_slow.l
 # and the top's levels check needs both partitions' revision B runs first.
 revision-b-signoff-rsv_slc revision-b-signoff-rsv_sch: revision-b-signoff-%: revision-b-sources revision-b-synth-% \
   $$(call revision_b_results,$$*)/6_final.odb
-	signoff run signoff/$*_b.toml
+	signoff run signoff/$*_b.toml $(SIGNOFF_RECORD)
 revision-b-signoff-rsv_top: revision-b-sources revision-b-views-rsv_slc revision-b-views-rsv_sch \
   revision-b-signoff-rsv_slc revision-b-signoff-rsv_sch $(call revision_b_results,rsv_top)/6_final.odb
-	signoff run signoff/rsv_top_b.toml
+	signoff run signoff/rsv_top_b.toml $(SIGNOFF_RECORD)
+
+# scan shift through every chain of revision B, the top's with the respun
+# partitions' netlists
+.PHONY: revision-b-checks revision-b-scan-rsv_slc revision-b-scan-rsv_sch revision-b-scan-rsv_top
+revision-b-scan-rsv_slc revision-b-scan-rsv_sch: revision-b-scan-%: $$(call revision_b_results,$$*)/6_final.odb
+	SIM_DIR=$(CURDIR)/build/sims/scan/$*_b bash scripts/scan/scan_shift.sh $* $(call revision_b_results,$*)/6_final.v
+revision-b-scan-rsv_top: $(foreach level,$(LEVELS),$(call revision_b_results,$(level))/6_final.odb)
+	SIM_DIR=$(CURDIR)/build/sims/scan/rsv_top_b bash scripts/scan/scan_shift.sh rsv_top \
+	  $(foreach level,$(LEVELS),$(call revision_b_results,$(level))/6_final.v)
+revision-b-checks: revision-b-scan-rsv_slc revision-b-scan-rsv_sch revision-b-scan-rsv_top
