@@ -19,8 +19,11 @@ LEVELS := $(PARTITIONS) rsv_top
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*
 
 flow_dir = build/flow/$(1)
+# The flow's own Makefile runs one stage at a time (-j1): under make -j it
+# looks for a stage's SDC, which the stage's database rule writes, before
+# that rule has run ("No rule to make target 2_1_floorplan.sdc").
 results = $(call flow_dir,$(1))/results/asap7/$(1)/base
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(call flow_dir,$(1)) \
   NUM_CORES=$(or $(THREADS_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE)' PRE_FILLCELL_TCL=$(CURDIR)/$(call eco_script,$(1)) \
   $(if $(filter rsv_top,$(1)),VIEW_DIR=$(CURDIR)/$(FLOW_VIEW_DIR))

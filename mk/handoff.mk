@@ -20,7 +20,7 @@ handoff_views = $(HANDOFF_WORK)/$(1)/views
 
 # One openroad session in a level's flow configuration, with the logs in the
 # work folder. The top reads the partitions' views of the same revision.
-handoff_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+handoff_session = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(HANDOFF_WORK)/$(1)/$(2) NUM_CORES=$(NUM_CORES) \
   $(if $(filter rsv_top,$(2)),VIEW_DIR=$(call handoff_views,$(1))) run
 

@@ -15,7 +15,7 @@ respin_base = $(RESPIN_HOME)/$(1)/results/asap7/$(1)/base
 respin_results = $(RESPIN_HOME)/$(1)/results/asap7/$(1)/revb
 respin_reports = $(RESPIN_HOME)/$(1)/reports/asap7/$(1)/revb
 respin_logs = $(RESPIN_HOME)/$(1)/logs/asap7/$(1)/revb
-respin_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+respin_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(RESPIN_HOME)/$(1) \
   NUM_CORES=$(or $(THREADS_$(1)),$(NUM_CORES)) DONT_USE_CELLS='$(DONT_USE)' FLOW_VARIANT=revb
 
