@@ -825,6 +825,33 @@ the figure.
      - -
      - -
      - FAIL: scan_in into u_slc3's first scan flops in the functional mode; u_slc2's read-ahead into the write mux at SS
+   * - ``route-top-13``
+     - ``rsv_top``
+     - route-top-10 with the ECO stage and its partition margins (RSV_ECO_PARTITION_MARGINS=1); a trial
+     - +13.3 (ECO's reading)
+     - -
+     - +0.6 (ECO's reading)
+     - 0
+     - 0 (router)
+     - 237 ECO delay cells, 170 on paths from a partition; 14 scan-input buffers to SLVT
+   * - ``signoff-top-quick-13``
+     - ``rsv_top``
+     - sign-off's slack, electrical and clocks groups on route-top-13
+     - +6.3
+     - -
+     - +3.4
+     - -
+     - -
+     - 3 groups pass (SIGNOFF PARTIAL); the rest not run
+   * - ``flat-top-13``
+     - all
+     - flat timing on route-top-13, route-slc-5, route-sch-5
+     - -8.0
+     - -19.4
+     - +3.8 (FF)
+     - -
+     - -
+     - FAIL: setup on five scan inputs into u_slc3; hold passes in both modes
 
 Records
 -------
@@ -886,6 +913,9 @@ Records
 - ``top_route_11.rst``: the top's timing ECO on the routed database, its
   sign-off pass, the slices' routed clock arrivals behind flat timing, and
   the late slice taps' pads taken off in ``route-top-12``.
+- ``top_route_13.rst``: why the partitions' views read their edges better
+  than flat timing, and the top ECO with partition margins
+  (``route-top-13``).
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed

@@ -51,6 +51,29 @@ namespace eval ::rsv_eco {
   # views at their pins (route-top-10), so the target is 8 ps.
   variable hold_target 8.0
   variable setup_keep 30.0
+  # A partition's view gives each output one clock-to-output arc, from the
+  # partition's latest path, and the top times hold with that arc too. In
+  # the slice, the earliest path to sec_data[253] was 25.6 ps shorter than
+  # the latest (348.0 against 373.6 ps at SS with no derate, on the
+  # route-slc-5 database), from the lower pin capacitances that the
+  # earliest reading takes along the clock tree. Flat timing on
+  # route-top-12 read hold from u_slc2's outputs 17.8 ps worse at SS and
+  # 12.5 ps worse at FF than sign-off on the views, so an endpoint whose
+  # path starts at a partition gets that much more hold target.
+  #
+  # The partition margins below were tried on route-top-13
+  # (RSV_ECO_PARTITION_MARGINS=1): flat hold passed, flat setup on the
+  # scan inputs into u_slc3 went from -11.6 to -8.0 ps. They are off by
+  # default, and the released top (route-top-12) was built without them.
+  variable partition_margins [expr {[info exists ::env(RSV_ECO_PARTITION_MARGINS)] \
+    && $::env(RSV_ECO_PARTITION_MARGINS) eq "1"}]
+  variable partition_hold_margin [expr {$partition_margins ? {fast 12.5 slow 18.0} : {fast 0.0 slow 0.0}}]
+  # The views' setup constraints at a partition's inputs count from the
+  # same latest clock path, and flat timing read the scan inputs into
+  # u_slc3 17.9 ps worse than sign-off (route-top-12). Paths into a
+  # partition's pins get this setup margin at the slow corner, on top of
+  # the 4 ps that every path gets.
+  variable partition_setup_margin 18.0
   # slew over which a scan-enable load moves, against the 320 ps limit
   variable slew_limit 288.0
   # Pad stages (BUFx4) taken off the front of each late partition tap. The
@@ -146,24 +169,27 @@ proc ::rsv_eco::delay_cell {iterm master index} {
 proc ::rsv_eco::plan_hold {} {
   variable hold_target
   variable setup_keep
+  variable partition_hold_margin
   # find_timing_paths takes its slack bound in the user's unit (ps), and
   # each call frees the path ends of the one before. Hold is read at both
   # corners, since sign-off checks it at each.
   set ends {}
   foreach corner {fast slow} {
+    set bound [expr {$hold_target + [dict get $partition_hold_margin $corner]}]
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $hold_target] {
+      -endpoint_path_count 1 -slack_max $bound] {
       dict set ends [get_full_name [$path_end pin]] [$path_end pin]
     }
   }
-  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at either corner" [dict size $ends] $hold_target]
+  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at either corner, or under the partition targets" \
+    [dict size $ends] $hold_target]
   set plan {}
+  set from_partitions 0
   dict for {name pin} $ends {
-    set fast [slack $pin min fast]
-    set slow [slack $pin min slow]
+    lassign [hold_need $pin fast] need_fast fast fast_partition
+    lassign [hold_need $pin slow] need_slow slow slow_partition
+    if {$need_fast <= 0.0 && $need_slow <= 0.0} continue
     set setup [slack $pin max slow]
-    set need_fast [expr {$hold_target - $fast}]
-    set need_slow [expr {$hold_target - $slow}]
     if {$need_fast <= 4.0 && $need_slow <= 15.0 && $setup - 30.0 >= $setup_keep} {
       set cell BUFx2_ASAP7_75t_L
     } elseif {$need_fast <= 30.0 && $need_slow <= 80.0 && $setup - 100.0 >= $setup_keep} {
@@ -175,10 +201,45 @@ proc ::rsv_eco::plan_hold {} {
         $name $fast $slow $setup]
       continue
     }
-    utl::info FLW 1024 [format "%s: hold %.1f ps (FF), %.1f ps (SS), setup %.1f ps, %s" $name $fast $slow $setup $cell]
+    set origin ""
+    if {$fast_partition || $slow_partition} {
+      set origin ", from a partition"
+      incr from_partitions
+    }
+    utl::info FLW 1024 [format "%s: hold %.1f ps (FF), %.1f ps (SS), setup %.1f ps, %s%s" \
+      $name $fast $slow $setup $cell $origin]
     lappend plan [list $pin $cell]
   }
+  utl::info FLW 1038 "hold: [llength $plan] endpoints planned, $from_partitions of them on paths from a partition"
   return $plan
+}
+
+# The hold that an endpoint lacks at a corner: the most, over its worst
+# paths, by which a path's slack falls short of its target (the partition
+# target for a path that starts at a partition's pin). Returns that need,
+# the worst slack and whether the need comes from a partition's path.
+proc ::rsv_eco::hold_need {pin corner} {
+  variable hold_target
+  variable partition_hold_margin
+  set need -1e30
+  set worst 1e30
+  set partition 0
+  foreach path_end [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 8 \
+    -endpoint_path_count 8] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set target $hold_target
+    set start [get_full_name [get_property $path_end startpoint]]
+    set from_partition [regexp {^u_(slc[0-3]|sch)/} $start]
+    if {$from_partition} {
+      set target [expr {$target + [dict get $partition_hold_margin $corner]}]
+    }
+    set worst [expr {min($worst, $slack)}]
+    if {$target - $slack > $need} {
+      set need [expr {$target - $slack}]
+      set partition $from_partition
+    }
+  }
+  return [list $need $worst $partition]
 }
 
 # The tap pads to come off are timed as gone (no delay through them) for the
@@ -411,9 +472,85 @@ proc ::rsv_eco::fix_setup {} {
   utl::info FLW 1035 "setup: $swapped cells to SLVT"
 }
 
+# Setup into the partitions' pins: the cells of each path under the
+# partition margin at the slow corner go to SLVT, as above. Only cells that
+# drive one load are swapped, and only on paths whose endpoint keeps 30 ps
+# of hold at both corners, so that the swap takes no hold that another path
+# needs. On route-top-12 these are the scan inputs' feed buffers into
+# u_slc3, whose hold at its pins is over 170 ps.
+proc ::rsv_eco::fix_partition_setup {} {
+  variable db
+  variable block
+  variable partition_setup_margin
+  set margin [expr {4.0 + $partition_setup_margin}]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^u_(slc[0-3]|sch)$} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set candidates {}
+  set paths 0
+  set kept 0
+  foreach path_end [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin] {
+    lappend ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]]
+  }
+  if {![info exists ends]} {
+    utl::info FLW 1039 [format "partition setup: no path into a partition's pins under %.1f ps" $margin]
+    return
+  }
+  foreach item $ends {
+    lassign $item end setup path_pins
+    incr paths
+    set hold [expr {min([slack $end min fast], [slack $end min slow])}]
+    if {$hold < 30.0} {
+      utl::info FLW 1040 [format "partition setup: %s at %.1f ps keeps its cells, hold %.1f ps" \
+        [get_full_name $end] $setup $hold]
+      continue
+    }
+    incr kept
+    foreach pin $path_pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+      if {[regexp {^(clkbuf|clk_|delaybuf|cts)} [$inst getName]]} continue
+      set loads 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { incr loads }
+          }
+          incr loads [llength [[$iterm getNet] getBTerms]]
+        }
+      }
+      if {$loads != 1} continue
+      set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+      if {$twin ne "NULL"} {
+        dict set candidates [$inst getName] $twin
+      }
+    }
+    utl::info FLW 1040 [format "partition setup: %s at %.1f ps, hold %.1f ps" [get_full_name $end] $setup $hold]
+  }
+  dict for {name twin} $candidates {
+    [$block findInst $name] swapMaster $twin
+  }
+  utl::info FLW 1041 [format "partition setup: %d paths under %.1f ps, %d with hold to spare, %d cells to SLVT" \
+    $paths $margin $kept [dict size $candidates]]
+}
+
 # the result, on the new wires
 ::rsv_eco::extract
 ::rsv_eco::fix_setup
+if {$::rsv_eco::partition_margins} {
+  ::rsv_eco::fix_partition_setup
+}
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
