@@ -128,10 +128,22 @@ $(FLOW_VIEW_DIR)/%_fast.lib: $(FLOW_VIEW_DIR)/%.md5 $$(call results,$$*)/$(FLOW_
 	$(call write_view,$*,$(call results,$*)/$(FLOW_VIEW_SOURCE).odb,$(FLOW_VIEW_DIR),fast)
 $(FLOW_VIEW_DIR)/%_typical.lib: $(FLOW_VIEW_DIR)/%.md5 $$(call results,$$*)/$(FLOW_VIEW_SOURCE).odb
 	$(call write_view,$*,$(call results,$*)/$(FLOW_VIEW_SOURCE).odb,$(FLOW_VIEW_DIR),typical)
+ifneq ($(FLOW_VIEW_SOURCE),6_final)
 $(call results,rsv_slc)/$(FLOW_VIEW_SOURCE).odb:
 	$(MAKE) $(call stage_target,$(FLOW_VIEW_SOURCE))-rsv_slc
 $(call results,rsv_sch)/$(FLOW_VIEW_SOURCE).odb:
 	$(MAKE) $(call stage_target,$(FLOW_VIEW_SOURCE))-rsv_sch
+endif
+
+# A level's final database. The flow's finish step streams the GDS again
+# each time it runs (its GDS rule depends on a phony check), so a check
+# after sign-off that ran it would leave a GDS that sign-off did not read,
+# and the top's levels check and the hand-off refuse that. The project's
+# own checks therefore depend on the final database and run the flow only
+# when it is missing.
+final_odb = $(call results,$(1))/6_final.odb
+final_odbs = $(foreach level,$(LEVELS),$(call final_odb,$(level)))
+$(foreach level,$(LEVELS),$(eval $(call final_odb,$(level)): ; $$(MAKE) finish-$(level)))
 
 # The slow session writes the abstract as well.
 $(VIEW_DIR)/%.lef: $(VIEW_DIR)/%_slow.lib
@@ -210,12 +222,12 @@ signoff-checks: targets scan fourstate flat-timing \
   targets-bad-inputs scan-bad-input fourstate-bad-input flat-timing-bad-input
 
 # the targets that sign-off does not measure, on each level's final database
-targets-%: finish-%
+targets-%: $$(call final_odb,$$*)
 	bash scripts/targets/run.sh $* $(call results,$*)
-targets-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
+targets-rsv_top: $(final_odbs)
 	bash scripts/targets/run.sh rsv_top $(call results,rsv_top)
 targets: $(addprefix targets-,$(LEVELS)) ir-sum
-targets-bad-inputs:
+targets-bad-inputs: $(final_odbs)
 	bash tests/targets/run_bad_inputs.sh
 	bash tests/targets/run_ir_sum_bad_inputs.sh
 
@@ -230,20 +242,20 @@ build/signoff/%/report.json:
 
 # scan shift through every chain of a level's final netlist, the top's with
 # the partitions' netlists
-scan-%: finish-%
+scan-%: $$(call final_odb,$$*)
 	bash scripts/scan/scan_shift.sh $* $(call results,$*)/6_final.v
-scan-rsv_top: finish-rsv_top finish-rsv_slc finish-rsv_sch
+scan-rsv_top: $(final_odbs)
 	bash scripts/scan/scan_shift.sh rsv_top $(foreach level,rsv_top rsv_slc rsv_sch,$(call results,$(level))/6_final.v)
 scan: $(addprefix scan-,$(LEVELS))
-scan-bad-input: finish-rsv_sch
+scan-bad-input: $(call final_odb,rsv_sch)
 	bash tests/scan/run_bad_input.sh $(call results,rsv_sch)/6_final.v
 
 # flat timing across the hierarchy, from every level's final netlist and SPEF
 flat_files = $(call results,$(1))/6_final.v $(call results,$(1))/6_final.spef
-flat-timing: finish-rsv_slc finish-rsv_sch finish-rsv_top
+flat-timing: $(final_odbs)
 	bash scripts/flat_timing/run_flat_timing.sh --top $(call flat_files,rsv_top) \
 	  --partition rsv_slc $(call flat_files,rsv_slc) --partition rsv_sch $(call flat_files,rsv_sch)
-flat-timing-bad-input: finish-rsv_slc finish-rsv_sch finish-rsv_top
+flat-timing-bad-input: $(final_odbs)
 	bash tests/flat_timing/run_bad_input.sh
 
 # four-state Icarus run of the RTL from reset

@@ -21,6 +21,10 @@ set sides {
   right {wr_*}
   top {clk rst_n cmd_* rsp_* scan_*}
 }
+# North pins stand east of the slice column, except the clock and the scan
+# enable, which enter above the west strip where their trees start
+# (flow/rsv_top/pins.tcl).
+set west_top {clk scan_en}
 
 foreach name {DATABASE CONFIG} {
   if {![info exists ::env($name)]} {
@@ -176,7 +180,9 @@ foreach bterm [$block getBTerms] {
   }
   if {$planned eq ""} {
     fail "pin $name has no planned edge"
-  } elseif {$side ne $planned || ($side eq "top" && [$shape xMin] <= $column_right)} {
+  } elseif {$side ne $planned
+      || ($side eq "top" && [lsearch -exact $west_top $name] < 0 && [$shape xMin] <= $column_right)
+      || ($side eq "top" && [lsearch -exact $west_top $name] >= 0 && [$shape xMax] >= $column_left)} {
     incr misplaced
     if {$misplaced <= 10} {
       fail "pin $name is on the [expr {$side eq {} ? {inside} : $side}] edge at x [microns [$shape xMin]], planned $planned"
@@ -187,7 +193,7 @@ if {$misplaced > 10} {
   fail "[expr {$misplaced - 10}] more pins unplaced or off their planned edge"
 }
 if {!$misplaced} {
-  pass "every signal pin on its planned edge at or below $top_layer, north pins east of the slice column"
+  pass "every signal pin on its planned edge at or below $top_layer, north pins east of the slice column but [join $west_top { and }] above the west strip"
 }
 
 # Partition pins stay below the top's over-partition layer, so M7 is free there.
