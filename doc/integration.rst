@@ -15,7 +15,8 @@ and their sign-off runs, all of which read SIGNOFF PASS in both revisions.
 Flat timing across the hierarchy, a check of the project's own, still
 fails by up to 11.6 ps (setup at SS on the scan inputs into one slice in
 the functional mode) and 1.9 ps (hold at SS on one slice's outputs into
-the write mux); the README lists it, and the block is not released.
+the write mux); the README lists it. Release 1.0 (tag ``v1.0``) rebuilt
+these runs from a clean clone with the same figures and carries that miss.
 
 Hand-off views
 --------------
@@ -52,6 +53,18 @@ The SDC files give every port delay against a register clock pin near the
 mean clock arrival (``-reference_pin``), as the sign-off constraints define
 them, so they are only valid together with the netlist of the same level
 and revision.
+
+Each Liberty view gives an output one clock-to-output arc, which
+OpenSTA's ``write_timing_model`` takes from the level's latest clock path,
+and the chip's timer uses it for hold as well. Inside the slice the
+earliest path to an output was 25.6 ps shorter than the latest at SS with
+no derate (``runs/top_route_13.rst``), and the top read hold out of its
+partitions 12.5 to 17.9 ps better than flat timing did. Hold into a chip
+register from an engine output, and setup into an engine input (inferred
+from the equal gap on the top's scan inputs), should therefore keep that much margin at the chip, or be timed flat with the
+netlists and SPEF of all three levels. The top's own spread is not
+measured; its registers' clock arrivals span 358 to 694 ps at SS
+(``route-top-12``).
 
 The reorder-bank SRAM (``fakeregfile_128x64``) comes from the kit as an
 abstract with a typical timing view and no layout. Its cell in the GDS is

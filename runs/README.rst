@@ -852,6 +852,69 @@ the figure.
      - -
      - -
      - FAIL: setup on five scan inputs into u_slc3; hold passes in both modes
+   * - ``release-slc``
+     - ``rsv_slc``
+     - make signoff on a clean clone of 4960d45: flow, sign-off
+     - +8.2
+     - -
+     - +4.0
+     - 0
+     - pass
+     - SIGNOFF PASS (26 checks, lock N/A); figures equal signoff-slc-4
+   * - ``release-sch``
+     - ``rsv_sch``
+     - make signoff on a clean clone of 4960d45: flow, sign-off
+     - +17.6
+     - -
+     - +4.5
+     - 0
+     - pass
+     - SIGNOFF PASS (25 checks, lock N/A); figures equal signoff-sch-10
+   * - ``release-top``
+     - ``rsv_top``
+     - make signoff on a clean clone of 4960d45: flow with the ECO stage, sign-off
+     - +6.3
+     - -
+     - +3.9
+     - 0
+     - pass
+     - SIGNOFF PASS (28 checks, lock N/A); figures equal signoff-top-10
+   * - ``release-slc-b``
+     - ``rsv_slc``
+     - revision B respin and sign-off in the release clone
+     - +9.4
+     - -
+     - +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS (28 checks); figures equal signoff-slc-b-3
+   * - ``release-sch-b``
+     - ``rsv_sch``
+     - revision B respin and sign-off in the release clone
+     - +17.4
+     - -
+     - +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS (27 checks); figures equal signoff-sch-b-3
+   * - ``release-top-b``
+     - ``rsv_top``
+     - revision B database and sign-off in the release clone
+     - +6.7
+     - -
+     - +3.9
+     - 0
+     - pass
+     - SIGNOFF PASS (29 checks, lock N/A); figures equal signoff-top-b-5
+   * - ``release-flat``
+     - all
+     - flat timing on the release build
+     - -11.6
+     - -
+     - -1.9 (SS)
+     - -
+     - -
+     - FAIL, as flat-top-12; base XOR empty, scan, targets and IR sum pass
 
 Records
 -------
@@ -913,6 +976,8 @@ Records
 - ``top_route_11.rst``: the top's timing ECO on the routed database, its
   sign-off pass, the slices' routed clock arrivals behind flat timing, and
   the late slice taps' pads taken off in ``route-top-12``.
+- ``release_1_0.rst``: ``make signoff`` on a clean clone of the release
+  commit, what ran by hand in it and why, and the verdicts.
 - ``top_route_13.rst``: why the partitions' views read their edges better
   than flat timing, and the top ECO with partition margins
   (``route-top-13``).
