@@ -196,7 +196,9 @@ early: early-placed-rsv_slc early-synth-rsv_sch early-synth-rsv_top
 #   1. both partitions' flows to GDS, side by side, and their floorplan checks
 #   2. the top's flow on the partitions' routed views, beside the partitions'
 #      sign-off, their revision B respins and sign-off; then the top's
-#      sign-off beside its revision B database and sign-off
+#      sign-off beside its revision B database; then the top's revision B
+#      sign-off alone (the two top-level sign-offs beside the partitions'
+#      filled the machine's 47 GB in the release run)
 #   3. the project's own checks of both revisions, the hand-off views and
 #      the base-layer XOR of the two top-level GDS
 # Each phase runs when an earlier one failed (-k), and make signoff fails
@@ -212,7 +214,9 @@ signoff:
 	@status=0; \
 	$(MAKE) -k -j2 finish-rsv_slc finish-rsv_sch || status=1; \
 	$(MAKE) -k VIEW_SOURCE=6_final check-floorplan-rsv_slc check-floorplan-rsv_sch views $(TOP_VIEWS) || status=1; \
-	$(MAKE) -k -j4 VIEW_SOURCE=6_final SIGNOFF_RECORD=--record signoff-rsv_top revision-b-signoff-rsv_top || status=1; \
+	$(MAKE) -k -j4 VIEW_SOURCE=6_final SIGNOFF_RECORD=--record signoff-rsv_top revision-b-signoff-rsv_slc \
+	  revision-b-signoff-rsv_sch $(call revision_b_results,rsv_top)/6_final.odb || status=1; \
+	$(MAKE) -k VIEW_SOURCE=6_final SIGNOFF_RECORD=--record revision-b-signoff-rsv_top || status=1; \
 	$(MAKE) -k VIEW_SOURCE=6_final check-floorplan-rsv_top signoff-checks revision-b-checks handoff xor xor-bad-input \
 	  || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a phase failed, see above"; fi; \

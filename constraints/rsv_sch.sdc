@@ -2,8 +2,9 @@
 
 source /opt/signoff/sdc.tcl
 
-# Sign-off names the mode. The flow reads this file with no mode, so scan_en
-# stays free there and shift paths get hold repair alongside functional ones.
+# Sign-off names the mode. The flow reads this file without one and so times
+# the functional mode; the scan flops' SI checks stand in that mode too, so
+# shift paths get hold repair alongside functional ones.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)

@@ -225,9 +225,10 @@ views are written without a driving cell on the inputs, because
 
 The constraints are in ``constraints/``, one file a level, in ps and fF. The
 mode comes from sign-off (``func`` or ``shift``), which holds ``scan_en`` at
-0 or 1 by case analysis. The flow reads the same file with no mode, so
-``scan_en`` stays free there and shift paths get hold repair together with
-the functional ones. Port delays count from the mean clock arrival at the
+0 or 1 by case analysis. The flow reads the same file with no mode and so
+times the functional mode (``scan_en`` at 0); the scan flops' SI checks
+stand in that mode too, so shift paths get hold repair together with the
+functional ones. Port delays count from the mean clock arrival at the
 registers, so each file is read again once the tree is built and before any
 timing repair.
 

@@ -21,10 +21,10 @@
 # a time, against the SDC read again once the tree is built, so that port
 # budgets count from the tree's mean arrival as in sign-off.
 
-# Sign-off's functional mode, in which scan_en is held at 0: the flow's own
-# reading, with scan_en free, mixes shift paths at the functional period
-# into hold. Shift-mode hold at the slices' pins is the same path as in the
-# functional mode.
+# Sign-off's functional mode, in which scan_en is held at 0, named here
+# explicitly (the SDC falls back to it when no mode is given, as in the
+# flow's own steps). Shift-mode hold at the slices' pins is the same path
+# as in the functional mode.
 # The scan-enable tree names each buffer and its output net alike. The
 # extraction then writes nodes that the timer reads as the buffer's pins, and
 # those nets lose their parasitics: the clock spine's nets too, whose
@@ -61,12 +61,13 @@ namespace eval ::rsv_eco {
   # 12.5 ps worse at FF than sign-off on the views, so an endpoint whose
   # path starts at a partition gets that much more hold target.
   #
-  # The partition margins below were tried on route-top-13
-  # (RSV_ECO_PARTITION_MARGINS=1): flat hold passed, flat setup on the
-  # scan inputs into u_slc3 went from -11.6 to -8.0 ps. They are off by
-  # default, and the released top (route-top-12) was built without them.
-  variable partition_margins [expr {[info exists ::env(RSV_ECO_PARTITION_MARGINS)] \
-    && $::env(RSV_ECO_PARTITION_MARGINS) eq "1"}]
+  # The partition margins below were tried on route-top-13: flat hold
+  # passed, flat setup on the scan inputs into u_slc3 went from -11.6 to
+  # -8.0 ps. Release 1.0's top (route-top-12) was built without them. They
+  # are on by default since route-top-14; RSV_ECO_PARTITION_MARGINS=0 turns
+  # them and the scan feeds' upsizing off.
+  variable partition_margins [expr {![info exists ::env(RSV_ECO_PARTITION_MARGINS)] \
+    || $::env(RSV_ECO_PARTITION_MARGINS) ne "0"}]
   variable partition_hold_margin [expr {$partition_margins ? {fast 12.5 slow 18.0} : {fast 0.0 slow 0.0}}]
   # The views' setup constraints at a partition's inputs count from the
   # same latest clock path, and flat timing read the scan inputs into
@@ -380,6 +381,85 @@ proc ::rsv_eco::fix_scan_enable_slew {} {
   utl::info FLW 1028 "scan enable: $moved loads moved, [dict size $upsize] leaf buffers to BUFx8"
 }
 
+# Feed buffers of the scan inputs into the partitions. In the functional
+# mode each scan input keeps the port budget of 40% of the period (the
+# specification's port limits for the test ports) up to the first scan
+# flop inside a slice, through the port's buffer, the top's corridor
+# repeaters and, inside the slice, the hold cells of its own closure. Flat
+# timing on route-top-13 read scan_in[28] into u_slc3 at -8.0 ps at SS; a
+# flat session on route-top-12 with the feed buffers swapped in place,
+# without new wires, read +6.0 ps or better with SLVT buffers and +12.8 ps
+# or better with BUFx12f SLVT (runs/top_route_13.rst). So every buffer
+# that drives one load on a path from a scan input into a partition's pin
+# goes to BUFx12f SLVT, whatever its slack, where the pin keeps 30 ps of
+# hold at both corners (over 150 ps on route-top-12). The paths are read
+# before any edit, as in the hold plan; the resized cells are legalized
+# and their nets routed again with the hold cells.
+proc ::rsv_eco::upsize_scan_feeds {} {
+  variable block
+  variable db
+  variable touched
+  variable added
+  set master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  if {$master eq "NULL"} {
+    utl::error FLW 1042 "scan feeds: no BUFx12f_ASAP7_75t_SL in the libraries"
+  }
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {![string match scan_in* [[$iterm getMTerm] getName]]} continue
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 1043 "scan feeds: no scan input pin on a partition"
+  }
+  set ends {}
+  foreach path_end [find_timing_paths -from [get_ports {scan_in[*]}] -to $pins -path_delay max -corner slow \
+    -group_path_count [llength $pins] -endpoint_path_count 1] {
+    lappend ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]]
+  }
+  if {![llength $ends]} {
+    utl::warn FLW 1046 "scan feeds: no path from a scan input into a partition's pin"
+  }
+  set cells {}
+  set kept 0
+  foreach item $ends {
+    lassign $item end setup path_pins
+    set hold [expr {min([slack $end min fast], [slack $end min slow])}]
+    if {$hold < 30.0} {
+      utl::info FLW 1044 [format "scan feeds: %s at %.1f ps keeps its buffers, hold %.1f ps" \
+        [get_full_name $end] $setup $hold]
+      continue
+    }
+    incr kept
+    foreach pin $path_pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      if {[[$inst getMaster] isBlock]} continue
+      if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} continue
+      if {[llength [$output getITerms]] + [llength [$output getBTerms]] != 2} continue
+      dict set cells [$inst getName] 1
+    }
+  }
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] eq [$master getName]} continue
+    $inst swapMaster $master
+    lappend added $inst
+    lappend touched [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+  utl::info FLW 1045 [format "scan feeds: %d paths into the partitions, %d with hold to spare, %d buffers to BUFx12f SLVT" \
+    [llength $ends] $kept [dict size $cells]]
+}
+
 # legalize the new cells alone, then route the changed nets again
 proc ::rsv_eco::reroute {} {
   variable block
@@ -430,6 +510,9 @@ global_route -start_incremental
 ::rsv_eco::extract
 ::rsv_eco::assume_tap_pads
 set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
+if {$::rsv_eco::partition_margins} {
+  ::rsv_eco::upsize_scan_feeds
+}
 ::rsv_eco::fix_scan_enable_slew
 ::rsv_eco::remove_tap_pads
 ::rsv_eco::fix_hold $::rsv_eco::hold_plan
