@@ -10,13 +10,12 @@ placed and connected as described here. What the ports do is given in the
 interface specification.
 
 The figures come from the final runs of each level (the slice from
-``route-slc-5``, SCH from ``route-sch-5``, the top from ``route-top-12``)
-and their sign-off runs, all of which read SIGNOFF PASS in both revisions.
-Flat timing across the hierarchy, a check of the project's own, still
-fails by up to 11.6 ps (setup at SS on the scan inputs into one slice in
-the functional mode) and 1.9 ps (hold at SS on one slice's outputs into
-the write mux); the README lists it. Release 1.0 (tag ``v1.0``) rebuilt
-these runs from a clean clone with the same figures and carries that miss.
+``route-slc-5``, SCH from ``route-sch-5``, the top from ``route-top-14``)
+and their sign-off runs, all of which read SIGNOFF PASS in both revisions
+in one ``make signoff`` on a clean clone of commit ``4b44218``
+(``runs/clean_signoff_4b44218.rst``). Flat timing across the hierarchy, a
+check of the project's own, passes in that run in both modes at both
+corners (setup +6.5 ps at SS, hold +3.7 ps at FF).
 
 Hand-off views
 --------------
@@ -63,8 +62,8 @@ partitions 12.5 to 17.9 ps better than flat timing did. Hold into a chip
 register from an engine output, and setup into an engine input (inferred
 from the equal gap on the top's scan inputs), should therefore keep that much margin at the chip, or be timed flat with the
 netlists and SPEF of all three levels. The top's own spread is not
-measured; its registers' clock arrivals span 358 to 694 ps at SS
-(``route-top-12``).
+measured; its registers' clock arrivals span 359 to 694 ps at SS
+(``route-top-14``).
 
 The reorder-bank SRAM (``fakeregfile_128x64``) comes from the kit as an
 abstract with a typical timing view and no layout. Its cell in the GDS is
@@ -118,7 +117,8 @@ pin positions come from the pin placer and can move in each run, so the chip
 should route to them from the abstract rather than from this table.
 
 The spans were read from the top's abstract in the hand-off of
-``route-top-12``. The outline is 253.584 by 375.84 um (95,307 um2,
+``route-top-12``; ``route-top-14`` has the same floorplan and pin plan, and
+its ECO stage moves no pin. The outline is 253.584 by 375.84 um (95,307 um2,
 1.48 times as tall as it is wide), inside the specification's limits of
 95,310 um2 and 1.4 to 1.6.
 
@@ -206,11 +206,11 @@ tree drives those pins and the top's own registers.
      - 293.0 ps
      - 240.5 ps
    * - skew at the port registers (limit 47.2 ps)
-     - 43.7 ps
+     - 43.8 ps
      - 26.5 ps
      - 23.4 ps
    * - run
-     - ``signoff-top-10``
+     - ``clean-top``
      - ``signoff-slc-4``
      - ``signoff-sch-10``
 
@@ -344,7 +344,7 @@ high, and every clock gate is open while it is. In functional mode
      -
 
 Chains hold 467 to 936 flops (``route-slc-5``, ``route-sch-5``,
-``route-top-12``), and a shift
+``route-top-14``), and a shift
 through every chain of the top with the partitions' netlists passes. The
 scan flops (``SDFH``) have only an inverted output, so each stage inverts
 the shifted bit, and the pattern tool must take each chain's polarity from

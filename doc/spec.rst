@@ -399,7 +399,7 @@ decap) and the macros are left out.
    * - logic
      - 22,197
      - 17,148
-     - 10,615
+     - 10,643
    * - port buffers
      - 1,373
      - 1,015
@@ -411,37 +411,38 @@ decap) and the macros are left out.
    * - clock tree
      - 1,451
      - 429
-     - 1,114
+     - 861
    * - hold buffers
      - 687 (1.9%)
      - 2,087 (7.9%)
-     - 3,736 (15.1%)
+     - 3,852 (13.8%)
    * - other repair buffers
      - 590
      - 796
-     - 3,053
+     - 6,234
    * - spares
      - 780 (2.17%)
      - 559 (2.11%)
-     - 494 (1.99%)
+     - 533 (1.91%)
    * - placed cells
      - 35,957
      - 26,510
-     - 24,778
+     - 27,889
 
-With four slices the design places 195,116 cells, against the estimate
+With four slices the design places 198,227 cells, against the estimate
 of about 113,000 and the 143,499 of the first synthesis. The figures come
-from the final databases of ``route-slc-4``, ``route-sch-4`` and
-``route-top-6``. The top's clock class holds the region roots, the spine,
-its pads and the leaf pads, and its repair class the corridor repeaters on
-the wires to the partitions. SCH keeps more hold buffers than the slice,
-because its 1,015 inputs have a minimum delay of 0 at the registers' mean
-and each one carries the 5% derate on both clock paths (about 25 ps at FF).
-Of the top's hold cells, 2,419 are ``HB4xp67`` hold buffers, and the rest
-are buffers added after global routing. The top's hold share rose from
-12.6% on ``route-top-5``, because the leaf pads of ``route-top-6`` moved
-the registers' mean, from which the inputs' minimum delay of 0 counts,
-48.5 ps later at SS (``runs/top_route_6.rst``).
+from the final databases of ``route-slc-5``, ``route-sch-5`` and
+``route-top-14``, as ``make targets`` counted them in the clean
+``make signoff`` that ``runs/clean_signoff_4b44218.rst`` records. The top's clock class holds the
+region roots, the spine, its pads and the leaf pads, and its repair class
+the corridor repeaters on the wires to the partitions (the scan inputs'
+among them, at BUFx12f SLVT since ``route-top-14``). SCH keeps more hold
+buffers than the slice, because its 1,015 inputs have a minimum delay of
+0 at the registers' mean and each one carries the 5% derate on both clock
+paths (about 25 ps at FF). The top's hold cells include the 237 delay
+cells of its ECO stage, 170 of them on paths out of a partition, which
+allow for the gap between the partitions' views and flat timing
+(``runs/top_route_13.rst``).
 
 RTL freeze and die outline
 --------------------------

@@ -915,6 +915,78 @@ the figure.
      - -
      - -
      - FAIL, as flat-top-12; base XOR empty, scan, targets and IR sum pass
+   * - ``route-top-14``
+     - ``rsv_top``
+     - make signoff on a clean clone of 4b44218: the top's flow with the ECO stage, partition margins on and the scan feeds at BUFx12f SLVT
+     - +13.2 (ECO's reading)
+     - -
+     - +3.7 (ECO's reading)
+     - 0
+     - 0 (router)
+     - 237 ECO delay cells, 170 on paths from a partition; 171 scan-feed buffers to BUFx12f SLVT
+   * - ``clean-slc``
+     - ``rsv_slc``
+     - make signoff on a clean clone of 4b44218: flow, sign-off
+     - +8.2
+     - -
+     - +4.0
+     - 0
+     - pass
+     - SIGNOFF PASS (26 checks, lock N/A); figures equal signoff-slc-4
+   * - ``clean-sch``
+     - ``rsv_sch``
+     - make signoff on a clean clone of 4b44218: flow, sign-off
+     - +17.6
+     - -
+     - +4.5
+     - 0
+     - pass
+     - SIGNOFF PASS (25 checks, lock N/A); figures equal signoff-sch-10
+   * - ``clean-top``
+     - ``rsv_top``
+     - sign-off of route-top-14 in the same make signoff
+     - +5.7
+     - -
+     - +3.7
+     - 0
+     - pass
+     - SIGNOFF PASS (28 checks, lock N/A); 27,889 placed cells
+   * - ``clean-slc-b``
+     - ``rsv_slc``
+     - revision B respin and sign-off in the same make signoff
+     - +9.4
+     - -
+     - +5.0
+     - 0
+     - pass
+     - SIGNOFF PASS (28 checks); figures equal signoff-slc-b-3
+   * - ``clean-sch-b``
+     - ``rsv_sch``
+     - revision B respin and sign-off in the same make signoff
+     - +17.4
+     - -
+     - +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS (27 checks); figures equal signoff-sch-b-3
+   * - ``clean-top-b``
+     - ``rsv_top``
+     - revision B database of route-top-14 and its sign-off in the same make signoff
+     - +5.7
+     - -
+     - +3.7
+     - 0
+     - pass
+     - SIGNOFF PASS (29 checks, lock N/A)
+   * - ``clean-flat``
+     - all
+     - flat timing on route-top-14, route-slc-5, route-sch-5 in the same make signoff
+     - +6.5
+     - 0
+     - +3.7 (FF)
+     - -
+     - -
+     - PASS in both modes at both corners; base XOR empty, scan, targets, IR sum and every bad-input test pass
 
 Records
 -------
@@ -981,10 +1053,14 @@ Records
 - ``top_route_13.rst``: why the partitions' views read their edges better
   than flat timing, and the top ECO with partition margins
   (``route-top-13``).
+- ``clean_signoff_4b44218.rst``: one ``make signoff`` on a clean clone of
+  ``4b44218``, with the margins on and the scan feeds upsized
+  (``route-top-14``): sign-off passes at every level in both revisions and
+  flat timing passes.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-12``, the flow's own
+``rsv_top_routed.png`` (the top's from ``route-top-14``, the flow's own
 picture of the final routing).
-``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-12``.
+``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-14``.
