@@ -11,6 +11,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The scan-enable tree names each buffer and its output net alike, and so
+# do the top's clock spine buffers. The extraction then writes nodes that the
+# timer reads as the buffer's pins, and those nets lose their parasitics
+# (the routed reading of route-top-10 gave -50 ps of hold where sign-off
+# read -7.7 ps). Every level therefore renames those nets before it
+# extracts, as the final report does in any case.
+source $::env(FLOW_SCRIPTS)/common/net_names.tcl
+
 # Parasitics of the routed wires, as the final report extracts them. The
 # extraction runs in a session of its own, because extract_parasitics drops
 # the router's patches from the database it reads, and this one is written
@@ -24,15 +32,16 @@ read_spef $scratch.spef
 file delete $scratch.odb $scratch.spef
 
 # A few picoseconds of margin cover the difference between the flow's
-# extraction and sign-off's.
+# extraction and sign-off's. find_timing_paths takes the margin in the
+# user's unit (ps), as given.
 set setup_margin 4.0
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-utl::info FLW 970 [format "routed database: setup %.1f ps" $setup_before]
+utl::info FLW 969 [format "routed database: setup %.1f ps" $setup_before]
 
 set swapped 0
 for {set round 0} {$round < 6} {incr round} {
   set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max [sta::time_ui_sta $setup_margin]]
+    -slack_max $setup_margin]
   if {![llength $paths]} break
   set candidates {}
   foreach path_end $paths {

@@ -25,13 +25,6 @@
 # explicitly (the SDC falls back to it when no mode is given, as in the
 # flow's own steps). Shift-mode hold at the slices' pins is the same path
 # as in the functional mode.
-# The scan-enable tree names each buffer and its output net alike. The
-# extraction then writes nodes that the timer reads as the buffer's pins, and
-# those nets lose their parasitics: the clock spine's nets too, whose
-# buffers and nets share names, so that the routed reading of route-top-10
-# gave -50 ps of hold where sign-off read -7.7 ps. The final report renames
-# them in any case.
-source $::env(FLOW_SCRIPTS)/common/net_names.tcl
 
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
