@@ -35,7 +35,8 @@ rtl_inputs = $(foreach dir,$(call rtl_dirs,$(1)),rtl/$(dir)/*.sv) flow/$(1)/conf
 # swaps at every level, and at the top a round of hold, slew and setup
 # fixes with routing (flow/eco/top_route_eco.tcl, which sources the first).
 eco_script = flow/eco/$(if $(filter rsv_top,$(1)),top_route_eco.tcl,route_eco.tcl)
-eco_inputs = flow/eco/extract.tcl flow/eco/route_eco.tcl $(if $(filter rsv_top,$(1)),flow/eco/top_route_eco.tcl)
+eco_inputs = flow/eco/extract.tcl flow/eco/route_eco.tcl \
+  $(if $(filter rsv_top,$(1)),flow/eco/top_route_eco.tcl flow/eco/tap_offsets.tcl)
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
@@ -216,7 +217,8 @@ signoff:
 	$(MAKE) -k VIEW_SOURCE=6_final check-floorplan-rsv_slc check-floorplan-rsv_sch views $(TOP_VIEWS) || status=1; \
 	$(MAKE) -k -j4 VIEW_SOURCE=6_final SIGNOFF_RECORD=--record signoff-rsv_top revision-b-signoff-rsv_slc \
 	  revision-b-signoff-rsv_sch $(call revision_b_results,rsv_top)/6_final.odb || status=1; \
-	$(MAKE) -k VIEW_SOURCE=6_final SIGNOFF_RECORD=--record revision-b-signoff-rsv_top || status=1; \
+	$(MAKE) -k VIEW_SOURCE=6_final SIGNOFF_RECORD=--record REVISION_B_PARTITION_SIGNOFF= revision-b-signoff-rsv_top \
+	  || status=1; \
 	$(MAKE) -k VIEW_SOURCE=6_final check-floorplan-rsv_top signoff-checks revision-b-checks handoff xor xor-bad-input \
 	  || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a phase failed, see above"; fi; \

@@ -89,11 +89,14 @@ revision-b-views-%: $(REVISION_B_VIEW_DIR)/%.lef $(REVISION_B_VIEW_DIR)/%_slow.l
 
 # Whole sign-off of revision B. The respun databases come from the respin,
 # and the top's levels check needs both partitions' revision B runs first.
+# make signoff runs those in an earlier phase and empties
+# REVISION_B_PARTITION_SIGNOFF for the top's, so that each runs once.
+REVISION_B_PARTITION_SIGNOFF ?= revision-b-signoff-rsv_slc revision-b-signoff-rsv_sch
 revision-b-signoff-rsv_slc revision-b-signoff-rsv_sch: revision-b-signoff-%: revision-b-sources revision-b-synth-% \
   $$(call revision_b_results,$$*)/6_final.odb
 	signoff run signoff/$*_b.toml $(SIGNOFF_RECORD)
 revision-b-signoff-rsv_top: revision-b-sources revision-b-views-rsv_slc revision-b-views-rsv_sch \
-  revision-b-signoff-rsv_slc revision-b-signoff-rsv_sch $(call revision_b_results,rsv_top)/6_final.odb
+  $(REVISION_B_PARTITION_SIGNOFF) $(call revision_b_results,rsv_top)/6_final.odb
 	signoff run signoff/rsv_top_b.toml $(SIGNOFF_RECORD)
 
 # scan shift through every chain of revision B, the top's with the respun

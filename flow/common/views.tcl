@@ -86,9 +86,231 @@ foreach bterm [$block getBTerms] {
     TIELO* { lappend constants [$bterm getName] 0 }
   }
 }
+# Boundary tables
+# write_timing_model gives each output one clock-to-output arc, from the
+# latest clock path, and counts each input's checks from one clock path with
+# ideal slews at the pins. The top then read hold out of a slice, and setup
+# into one, up to 17.9 ps better than flat timing (route-top-13). Every arc
+# and check of the view is therefore written again from this session's own
+# timing, as tables over the slews and loads that the top gives the pins:
+#   - each output gets two clock-to-output arcs, the latest path and the
+#     earliest, so that setup reads the first and hold the second (OpenSTA
+#     keeps only one of two arcs alike, so they carry the conditions "clk"
+#     and "!clk", which no mode holds constant);
+#   - each input's setup check counts from the earliest capture clock path
+#     and its hold check from the latest, with the level's derates.
+# The top derates the arcs of the view as it derates its own cells, so the
+# arcs are taken with no derate of their own (the bank macro keeps the part
+# of its 10% that exceeds 5%). Checks are not derated at the top, so they
+# keep the level's derates, and no clock uncertainty, which the top adds.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set clock_ports [get_ports $clock_ports]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni [get_full_name $clock_ports]} {
+    lappend data_inputs $port
+  }
+}
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set_clock_uncertainty 0 [all_clocks]
+set_input_delay 0 -clock $clock $data_inputs
+
+set clock_slews {10 60}
+set data_slews {5 30 80 200}
 set file [open $view]
 set text [read $file]
 close $file
+if {![regexp {lu_table_template\(template_1\) \{[^\}]*index_1\("([^"]+)"\)} $text -> loads]} {
+  utl::error FLW 966 "no load index in $view"
+}
+set loads [split [string map {" " ""} $loads] ,]
+
+proc ::rsv_view_pin_value {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# checks
+set checks {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port $data_inputs {
+      set pin [sta::get_port_pin $port]
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        set setup [::rsv_view_pin_value $pin slack_max_$edge]
+        set hold [::rsv_view_pin_value $pin slack_min_$edge]
+        dict lappend checks $name,setup,$edge [expr {$setup eq "" ? "" : $period - $setup}]
+        dict lappend checks $name,hold,$edge [expr {$hold eq "" ? "" : -$hold}]
+      }
+    }
+  }
+}
+
+# clock-to-output arcs
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set bank [get_lib_cells -quiet */fakeregfile_128x64]
+if {[llength $bank]} {
+  set_timing_derate -early [expr {0.90 / 0.95}] -cell_delay $bank
+  set_timing_derate -late [expr {1.10 / 1.05}] -cell_delay $bank
+}
+set arcs {}
+foreach clock_slew $clock_slews {
+  set_input_transition $clock_slew $clock_ports
+  foreach load $loads {
+    set_load $load [all_outputs]
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port [all_outputs] {
+      set pin [sta::get_port_pin $port]
+      set name [get_full_name $port]
+      foreach edge {rise fall} {
+        foreach side {min max} {
+          set times {}
+          foreach vertex [$pin vertices] {
+            set paths [$vertex path_iterator $edge $side]
+            while {[$paths has_next]} {
+              lappend times [expr {1e12 * [[$paths next] arrival]}]
+            }
+            $paths finish
+          }
+          if {![llength $times]} {
+            dict lappend arcs $name,$side,$edge,delay ""
+            dict lappend arcs $name,$side,$edge,slew ""
+            continue
+          }
+          set time [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
+          dict lappend arcs $name,$side,$edge,delay $time
+          dict lappend arcs $name,$side,$edge,slew [::rsv_view_pin_value $pin slew_${side}_$edge]
+        }
+      }
+    }
+  }
+}
+
+# A table over two indexes, or "" when a value is missing
+proc ::rsv_view_table {kind template values rows indent} {
+  if {"" in $values} {
+    return ""
+  }
+  set columns [expr {[llength $values] / $rows}]
+  set lines {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set line {}
+    foreach value [lrange $values [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]] {
+      lappend line [format %.5f $value]
+    }
+    lappend lines "\"[join $line ,]\""
+  }
+  return "$indent$kind\($template\) \{\n$indent  values([join $lines ", \\\n$indent    "]);\n$indent\}\n"
+}
+
+# Each timing group of the model is replaced where this session has its
+# figures, and kept as written (and counted) where it has none.
+set templates "  lu_table_template(rsv_clock_load) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[join $clock_slews ,]\");
+    index_2(\"[join $loads ,]\");
+  \}
+  lu_table_template(rsv_clock_data) \{
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1(\"[join $clock_slews ,]\");
+    index_2(\"[join $data_slews ,]\");
+  \}
+"
+set first [string first "  lu_table_template(" $text]
+if {$first < 0} {
+  utl::error FLW 967 "no table template in $view"
+}
+set text "[string range $text 0 $first-1]$templates[string range $text $first end]"
+set rows [llength $clock_slews]
+set rewritten {}
+set kept {}
+set output ""
+set pin ""
+set group ""
+set depth 0
+foreach line [split $text \n] {
+  if {$group ne ""} {
+    append group $line\n
+    incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+    if {$depth > 0} continue
+    regexp {timing_type : (\S+);} $group -> type
+    regexp {^(\s*)} $group -> indent
+    set body ""
+    switch $type {
+      rising_edge {
+        foreach side {max min} {
+          set tables ""
+          foreach edge {rise fall} {
+            foreach {kind figure} [list cell_$edge delay ${edge}_transition slew] {
+              append tables [::rsv_view_table $kind rsv_clock_load [dict get $arcs $pin,$side,$edge,$figure] $rows "$indent  "]
+            }
+          }
+          if {[regexp -all {values} $tables] != 4} {
+            set body ""
+            break
+          }
+          set condition [expr {$side eq "max" ? "" : "!"}][get_full_name $clock_ports]
+          append body "${indent}timing() \{\n$indent  related_pin : \"[get_full_name $clock_ports]\";\n$indent  timing_type : rising_edge;\n$indent  when : \"$condition\";\n$tables$indent\}\n"
+        }
+      }
+      setup_rising - hold_rising {
+        set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
+        set tables ""
+        foreach edge {rise fall} {
+          append tables [::rsv_view_table ${edge}_constraint rsv_clock_data [dict get $checks $pin,$check,$edge] $rows "$indent  "]
+        }
+        if {[regexp -all {values} $tables] == 2} {
+          set body "${indent}timing() \{\n$indent  related_pin : \"[get_full_name $clock_ports]\";\n$indent  timing_type : $type;\n$tables$indent\}\n"
+        }
+      }
+    }
+    if {$body eq ""} {
+      if {$type in {rising_edge setup_rising hold_rising}} {
+        lappend kept $pin/$type
+      }
+      append output $group
+    } else {
+      lappend rewritten $pin/$type
+      append output $body
+    }
+    set group ""
+    continue
+  }
+  if {[regexp {^\s*pin\("(.+)"\) \{} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {^\s*timing\(\) \{} $line]} {
+    set group $line\n
+    set depth 1
+    continue
+  }
+  append output $line\n
+}
+set text [string range $output 0 end-1]
+if {[llength $kept]} {
+  utl::warn FLW 968 "[llength $kept] timing groups kept as the model wrote them: [lrange $kept 0 9]"
+}
+utl::info FLW 958 "[llength $rewritten] timing groups written from the session's boundary timing"
+
 foreach {port value} $constants {
   set pin "pin(\"$port\") \{\n      direction : output;\n"
   if {[string first $pin $text] < 0} {

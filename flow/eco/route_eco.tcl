@@ -38,34 +38,42 @@ set setup_margin 4.0
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 utl::info FLW 969 [format "routed database: setup %.1f ps" $setup_before]
 
-set swapped 0
-for {set round 0} {$round < 6} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
-    -slack_max $setup_margin]
-  if {![llength $paths]} break
-  set candidates {}
-  foreach path_end $paths {
-    foreach pin [[$path_end path] pins] {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || $inst eq ""} continue
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master -> stem vt]} continue
-      # clock buffers stay as built
-      if {[regexp {^(clkbuf|clk_|delaybuf|cts)} [$inst getName]]} continue
-      set twin [$db findMaster ${stem}_ASAP7_75t_SL]
-      if {$twin ne "NULL"} {
-        dict set candidates [$inst getName] $twin
+# Setup swaps, each round on the paths still under the margin. The top's
+# ECO calls this again on its rerouted database, at the slow corner.
+proc rsv_swap_setup {margin args} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swapped 0
+  for {set round 0} {$round < 6} {incr round} {
+    set paths [find_timing_paths -path_delay max {*}$args -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin]
+    if {![llength $paths]} break
+    set candidates {}
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+        # clock buffers stay as built
+        if {[regexp {^(clkbuf|clk_|delaybuf|cts)} [$inst getName]]} continue
+        set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          dict set candidates [$inst getName] $twin
+        }
       }
     }
+    if {![dict size $candidates]} break
+    dict for {name twin} $candidates {
+      [$block findInst $name] swapMaster $twin
+      incr swapped
+    }
+    utl::info FLW 971 [format "round %d: %d paths under %.1f ps, %d cells to SLVT" \
+      $round [llength $paths] $margin [dict size $candidates]]
   }
-  if {![dict size $candidates]} break
-  dict for {name twin} $candidates {
-    [$block findInst $name] swapMaster $twin
-    incr swapped
-  }
-  utl::info FLW 971 [format "round %d: %d paths under %.1f ps, %d cells to SLVT" \
-    $round [llength $paths] $setup_margin [dict size $candidates]]
+  return $swapped
 }
+set swapped [rsv_swap_setup $setup_margin]
+
 # Design-rule slew: a driver whose loads come within 10% of the library's
 # 320 ps limit goes to its SLVT twin, which drives harder on the same wires
 # (a BUFx10 into 72 loads of SCH read 324 ps at FF in sign-off).

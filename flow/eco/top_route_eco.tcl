@@ -44,40 +44,10 @@ namespace eval ::rsv_eco {
   # views at their pins (route-top-10), so the target is 8 ps.
   variable hold_target 8.0
   variable setup_keep 30.0
-  # A partition's view gives each output one clock-to-output arc, from the
-  # partition's latest path, and the top times hold with that arc too. In
-  # the slice, the earliest path to sec_data[253] was 25.6 ps shorter than
-  # the latest (348.0 against 373.6 ps at SS with no derate, on the
-  # route-slc-5 database), from the lower pin capacitances that the
-  # earliest reading takes along the clock tree. Flat timing on
-  # route-top-12 read hold from u_slc2's outputs 17.8 ps worse at SS and
-  # 12.5 ps worse at FF than sign-off on the views, so an endpoint whose
-  # path starts at a partition gets that much more hold target.
-  #
-  # The partition margins below were tried on route-top-13: flat hold
-  # passed, flat setup on the scan inputs into u_slc3 went from -11.6 to
-  # -8.0 ps. Release 1.0's top (route-top-12) was built without them. They
-  # are on by default since route-top-14; RSV_ECO_PARTITION_MARGINS=0 turns
-  # them and the scan feeds' upsizing off.
-  variable partition_margins [expr {![info exists ::env(RSV_ECO_PARTITION_MARGINS)] \
-    || $::env(RSV_ECO_PARTITION_MARGINS) ne "0"}]
-  variable partition_hold_margin [expr {$partition_margins ? {fast 12.5 slow 18.0} : {fast 0.0 slow 0.0}}]
-  # The views' setup constraints at a partition's inputs count from the
-  # same latest clock path, and flat timing read the scan inputs into
-  # u_slc3 17.9 ps worse than sign-off (route-top-12). Paths into a
-  # partition's pins get this setup margin at the slow corner, on top of
-  # the 4 ps that every path gets.
-  variable partition_setup_margin 18.0
   # slew over which a scan-enable load moves, against the 320 ps limit
   variable slew_limit 288.0
-  # Pad stages (BUFx4) taken off the front of each late partition tap. The
-  # taps are balanced at global routing on the views' mean arrival; after
-  # detailed routing, flat timing on route-top-11 read the registers of
-  # u_slc1, u_slc2 and u_slc3 16, 31 and 38 ps (mean of FF and SS) behind
-  # the top's own, and a pad stage is about 15 ps at FF and 26 ps at SS.
-  # The views' recorded insertion overstates the slices' own in the top's
-  # context by 13 to 22 ps, so the counts come from the flat means.
-  variable tap_pads {slc1 1 slc2 1 slc3 2}
+  # pad stages taken off each late partition tap (measure_tap_pads)
+  variable tap_pads {}
   # delay cells, fastest first
   variable delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   variable touched {}
@@ -94,7 +64,72 @@ proc ::rsv_eco::extract {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $scratch.spef
   }
-  file delete $scratch.odb $scratch.spef
+  file delete $scratch.odb
+}
+
+# Pad stages (BUFx4) to take off the front of each late partition tap. The
+# taps are balanced at global routing on the views' mean register arrival,
+# and after detailed routing flat timing read the registers of some slices
+# up to 38 ps behind the top's own (route-top-11), more than the views'
+# insertion accounts for. So the lateness is read here, flat, on this
+# database: one sta session a corner with the top's routed netlist and
+# extraction and the partitions' final netlists and SPEF. A tap loses the
+# nearest whole number of its stages to its lateness (mean of the corners).
+proc ::rsv_eco::measure_tap_pads {} {
+  variable tap_pads
+  variable block
+  set work $::env(RESULTS_DIR)/5_2_taps
+  file mkdir $work
+  write_verilog -remove_cells [find_physical_only_masters] $work/rsv_top.v
+  set partitions {}
+  foreach level {rsv_slc rsv_sch} {
+    set results $::env(PROJECT_ROOT)/build/flow/$level/results/asap7/$level/base
+    lappend partitions $level $results/6_final.v $results/6_final.spef
+  }
+  set script [file join [file dirname [info script]] tap_offsets.tcl]
+  set ::env(RSV_TAP_SDC) $::env(RSV_SDC)
+  set ::env(RSV_TAP_TOP) "$work/rsv_top.v $::env(RESULTS_DIR)/5_2_top_eco.spef"
+  set ::env(RSV_TAP_PARTITIONS) $partitions
+  exec bash -c "for corner in slow fast; do RSV_TAP_CORNER=\$corner sta -no_splash -threads 4 -exit $script \
+    > $work/\$corner.log 2>&1 & done; wait"
+  set means {}
+  set stages {}
+  foreach corner {slow fast} {
+    set file [open $work/$corner.log]
+    set text [read $file]
+    close $file
+    if {![string match "*\nDONE*" $text]} {
+      utl::error FLW 1050 "taps: the $corner session did not finish, see $work/$corner.log"
+    }
+    foreach line [split $text \n] {
+      if {[regexp {^mean (\S+) (\S+) } $line -> level mean]} {
+        dict lappend means $level $mean
+      } elseif {[regexp {^stage \S+ (\S+)$} $line -> delay]} {
+        lappend stages $delay
+      }
+    }
+  }
+  if {![llength $stages] || ![dict exists $means top]} {
+    utl::error FLW 1051 "taps: no pad stage or no top register in $work"
+  }
+  set stage [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
+  set top [expr {[tcl::mathop::+ {*}[dict get $means top]] / 2.0}]
+  set tap_pads {}
+  dict for {level values} $means {
+    if {$level eq "top"} continue
+    set tap [string range $level 2 end]
+    set late [expr {[tcl::mathop::+ {*}$values] / 2.0 - $top}]
+    set available 0
+    while {[$block findInst clk_pad_${tap}_$available] ne "NULL"} {
+      incr available
+    }
+    set count [expr {min($available, max(0, round($late / $stage)))}]
+    utl::info FLW 1052 [format "taps: %s registers %.1f ps after the top's, %d of %d pad stages of %.1f ps come off" \
+      $level $late $count $available $stage]
+    if {$count} {
+      lappend tap_pads $tap $count
+    }
+  }
 }
 
 proc ::rsv_eco::slack {pin side corner} {
@@ -163,19 +198,17 @@ proc ::rsv_eco::delay_cell {iterm master index} {
 proc ::rsv_eco::plan_hold {} {
   variable hold_target
   variable setup_keep
-  variable partition_hold_margin
   # find_timing_paths takes its slack bound in the user's unit (ps), and
   # each call frees the path ends of the one before. Hold is read at both
   # corners, since sign-off checks it at each.
   set ends {}
   foreach corner {fast slow} {
-    set bound [expr {$hold_target + [dict get $partition_hold_margin $corner]}]
     foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
-      -endpoint_path_count 1 -slack_max $bound] {
+      -endpoint_path_count 1 -slack_max $hold_target] {
       dict set ends [get_full_name [$path_end pin]] [$path_end pin]
     }
   }
-  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at either corner, or under the partition targets" \
+  utl::info FLW 1021 [format "%d endpoints under %.1f ps of hold at either corner" \
     [dict size $ends] $hold_target]
   set plan {}
   set from_partitions 0
@@ -209,27 +242,22 @@ proc ::rsv_eco::plan_hold {} {
 }
 
 # The hold that an endpoint lacks at a corner: the most, over its worst
-# paths, by which a path's slack falls short of its target (the partition
-# target for a path that starts at a partition's pin). Returns that need,
-# the worst slack and whether the need comes from a partition's path.
+# paths, by which a path's slack falls short of the target. Returns that
+# need, the worst slack and whether the need comes from a path that starts
+# at a partition's pin.
 proc ::rsv_eco::hold_need {pin corner} {
   variable hold_target
-  variable partition_hold_margin
   set need -1e30
   set worst 1e30
   set partition 0
   foreach path_end [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 8 \
     -endpoint_path_count 8] {
     set slack [sta::time_sta_ui [$path_end slack]]
-    set target $hold_target
     set start [get_full_name [get_property $path_end startpoint]]
     set from_partition [regexp {^u_(slc[0-3]|sch)/} $start]
-    if {$from_partition} {
-      set target [expr {$target + [dict get $partition_hold_margin $corner]}]
-    }
     set worst [expr {min($worst, $slack)}]
-    if {$target - $slack > $need} {
-      set need [expr {$target - $slack}]
+    if {$hold_target - $slack > $need} {
+      set need [expr {$hold_target - $slack}]
       set partition $from_partition
     }
   }
@@ -501,132 +529,18 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 ::rsv_eco::extract
+::rsv_eco::measure_tap_pads
 ::rsv_eco::assume_tap_pads
 set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
-if {$::rsv_eco::partition_margins} {
-  ::rsv_eco::upsize_scan_feeds
-}
+::rsv_eco::upsize_scan_feeds
 ::rsv_eco::fix_scan_enable_slew
 ::rsv_eco::remove_tap_pads
 ::rsv_eco::fix_hold $::rsv_eco::hold_plan
 ::rsv_eco::reroute
 
-# Setup: the cells of each path under the margin at the slow corner go to
-# their SLVT twins, which share footprint and pins, so no wire changes. This
-# is route_eco.tcl's swap, with its slack bound in ps: that script passes
-# the bound in seconds, so it swaps only for negative slack.
-proc ::rsv_eco::fix_setup {} {
-  variable db
-  variable block
-  set margin 4.0
-  set swapped 0
-  for {set round 0} {$round < 6} {incr round} {
-    set candidates {}
-    set paths 0
-    foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max $margin] {
-      incr paths
-      foreach pin [[$path_end path] pins] {
-        set inst [sta::sta_to_db_inst [$pin instance]]
-        if {$inst eq "NULL" || $inst eq ""} continue
-        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
-        if {[regexp {^(clkbuf|clk_|delaybuf|cts)} [$inst getName]]} continue
-        set twin [$db findMaster ${stem}_ASAP7_75t_SL]
-        if {$twin ne "NULL"} {
-          dict set candidates [$inst getName] $twin
-        }
-      }
-    }
-    if {![dict size $candidates]} break
-    dict for {name twin} $candidates {
-      [$block findInst $name] swapMaster $twin
-      incr swapped
-    }
-    utl::info FLW 1034 [format "setup round %d: %d paths under %.1f ps, %d cells to SLVT" \
-      $round $paths $margin [dict size $candidates]]
-  }
-  utl::info FLW 1035 "setup: $swapped cells to SLVT"
-}
-
-# Setup into the partitions' pins: the cells of each path under the
-# partition margin at the slow corner go to SLVT, as above. Only cells that
-# drive one load are swapped, and only on paths whose endpoint keeps 30 ps
-# of hold at both corners, so that the swap takes no hold that another path
-# needs. On route-top-12 these are the scan inputs' feed buffers into
-# u_slc3, whose hold at its pins is over 170 ps.
-proc ::rsv_eco::fix_partition_setup {} {
-  variable db
-  variable block
-  variable partition_setup_margin
-  set margin [expr {4.0 + $partition_setup_margin}]
-  set pins {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^u_(slc[0-3]|sch)$} [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne ""} {
-          lappend pins $pin
-        }
-      }
-    }
-  }
-  set candidates {}
-  set paths 0
-  set kept 0
-  foreach path_end [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $margin] {
-    lappend ends [list [$path_end pin] [sta::time_sta_ui [$path_end slack]] [[$path_end path] pins]]
-  }
-  if {![info exists ends]} {
-    utl::info FLW 1039 [format "partition setup: no path into a partition's pins under %.1f ps" $margin]
-    return
-  }
-  foreach item $ends {
-    lassign $item end setup path_pins
-    incr paths
-    set hold [expr {min([slack $end min fast], [slack $end min slow])}]
-    if {$hold < 30.0} {
-      utl::info FLW 1040 [format "partition setup: %s at %.1f ps keeps its cells, hold %.1f ps" \
-        [get_full_name $end] $setup $hold]
-      continue
-    }
-    incr kept
-    foreach pin $path_pins {
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      if {$inst eq "NULL" || $inst eq ""} continue
-      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
-      if {[regexp {^(clkbuf|clk_|delaybuf|cts)} [$inst getName]]} continue
-      set loads 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-          foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { incr loads }
-          }
-          incr loads [llength [[$iterm getNet] getBTerms]]
-        }
-      }
-      if {$loads != 1} continue
-      set twin [$db findMaster ${stem}_ASAP7_75t_SL]
-      if {$twin ne "NULL"} {
-        dict set candidates [$inst getName] $twin
-      }
-    }
-    utl::info FLW 1040 [format "partition setup: %s at %.1f ps, hold %.1f ps" [get_full_name $end] $setup $hold]
-  }
-  dict for {name twin} $candidates {
-    [$block findInst $name] swapMaster $twin
-  }
-  utl::info FLW 1041 [format "partition setup: %d paths under %.1f ps, %d with hold to spare, %d cells to SLVT" \
-    $paths $margin $kept [dict size $candidates]]
-}
-
 # the result, on the new wires
 ::rsv_eco::extract
-::rsv_eco::fix_setup
-if {$::rsv_eco::partition_margins} {
-  ::rsv_eco::fix_partition_setup
-}
+utl::info FLW 1035 "setup: [rsv_swap_setup 4.0 -corner slow] cells to SLVT"
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
