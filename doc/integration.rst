@@ -308,12 +308,12 @@ chip's own.
      - ``signoff-sch-10``
    * - ``rsv_top``
      - 1.75%
-     - 1.65% on VDD and 1.32% on VSSVDD
-     - 1.65% on VDD and 1.32% on VSSVSS
+     - 1.65%
+     - 1.32%
      - ``signoff-top-10``
 
-Each rail's drops add up to at most 1.65% on VDD and 1.32% on VSSSUM over the levels (the top's and the
-worst partition's), against the 2.5% of the specification. The engine drew
+Each rail's drops add up to at most 2.34% on VDD and 1.98% on VSS over
+the levels (the top's and the worst partition's), against the 2.5% of the specification. The engine drew
 187.8 mW at TT on the testbench's sustained workload (``signoff-top-10``),
 of which each slice took 34.8 mW (``signoff-slc-4``) and SCH 11.8 mW
 (``signoff-sch-10``).
