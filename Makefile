@@ -224,8 +224,8 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: a phase failed, see above"; fi; \
 	exit $$status
 signoff-all: check-floorplan $(addprefix signoff-,$(LEVELS)) signoff-checks
-signoff-checks: targets scan fourstate flat-timing \
-  targets-bad-inputs scan-bad-input fourstate-bad-input flat-timing-bad-input
+signoff-checks: targets scan fourstate flat-timing view-check \
+  targets-bad-inputs scan-bad-input fourstate-bad-input flat-timing-bad-input view-check-bad-input
 
 # the targets that sign-off does not measure, on each level's final database
 targets-%: $$(call final_odb,$$*)
@@ -281,3 +281,6 @@ include mk/handoff.mk
 # revision B sources, bench and sign-off, and the metal-only respin
 include mk/revision_b.mk
 include mk/respin.mk
+
+# boundary slack through the views against flat timing, and revision B's flat timing
+include mk/view_check.mk

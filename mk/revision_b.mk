@@ -107,4 +107,5 @@ revision-b-scan-rsv_slc revision-b-scan-rsv_sch: revision-b-scan-%: $$(call revi
 revision-b-scan-rsv_top: $(foreach level,$(LEVELS),$(call revision_b_results,$(level))/6_final.odb)
 	SIM_DIR=$(CURDIR)/build/sims/scan/rsv_top_b bash scripts/scan/scan_shift.sh rsv_top \
 	  $(foreach level,$(LEVELS),$(call revision_b_results,$(level))/6_final.v)
-revision-b-checks: revision-b-scan-rsv_slc revision-b-scan-rsv_sch revision-b-scan-rsv_top
+revision-b-checks: revision-b-scan-rsv_slc revision-b-scan-rsv_sch revision-b-scan-rsv_top \
+  revision-b-flat-timing revision-b-view-check

@@ -161,6 +161,13 @@ foreach clock_slew $clock_slews {
 }
 
 # clock-to-output arcs
+# Paths from the inputs are the model's combinational arcs, kept as it
+# wrote them, so only paths that registers launch count here. The inputs'
+# delays can't be unset, since they had a reference pin.
+set launching_inputs {}
+foreach port $data_inputs {
+  dict set launching_inputs [get_full_name $port] 1
+}
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
@@ -186,7 +193,10 @@ foreach clock_slew $clock_slews {
           foreach vertex [$pin vertices] {
             set paths [$vertex path_iterator $edge $side]
             while {[$paths has_next]} {
-              lappend times [expr {1e12 * [[$paths next] arrival]}]
+              set path [$paths next]
+              if {![dict exists $launching_inputs [get_full_name [[$path start_path] pin]]]} {
+                lappend times [expr {1e12 * [$path arrival]}]
+              }
             }
             $paths finish
           }
@@ -198,6 +208,57 @@ foreach clock_slew $clock_slews {
           set time [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
           dict lappend arcs $name,$side,$edge,delay $time
           dict lappend arcs $name,$side,$edge,slew [::rsv_view_pin_value $pin slew_${side}_$edge]
+        }
+      }
+    }
+  }
+}
+
+# combinational arcs
+# An input that reaches an output through logic alone (SCH's reset into
+# wr_valid) gets its latest and earliest delays in the same way, over the
+# input's slew and the load.
+set pairs {}
+set pin ""
+set related ""
+foreach line [split $text \n] {
+  if {[regexp {^\s*pin\("(.+)"\) \{} $line -> pin]} continue
+  if {[regexp {related_pin : "([^"]+)";} $line -> related]} continue
+  if {[string match "*timing_type : combinational;*" $line]} {
+    lappend pairs $pin $related
+  }
+}
+set through {}
+if {[llength $pairs]} {
+  set_input_transition [lindex $clock_slews 0] $clock_ports
+  foreach data_slew $data_slews {
+    set_input_transition $data_slew $data_inputs
+    foreach load $loads {
+      set_load $load [all_outputs]
+      sta::worst_slack_cmd max
+      sta::worst_slack_cmd min
+      foreach {output input} $pairs {
+        set pin [sta::get_port_pin [get_ports $output]]
+        foreach edge {rise fall} {
+          foreach side {min max} {
+            set times {}
+            foreach vertex [$pin vertices] {
+              set paths [$vertex path_iterator $edge $side]
+              while {[$paths has_next]} {
+                set path [$paths next]
+                if {[get_full_name [[$path start_path] pin]] eq $input} {
+                  lappend times [expr {1e12 * [$path arrival]}]
+                }
+              }
+              $paths finish
+            }
+            set time ""
+            if {[llength $times]} {
+              set time [expr {$side eq "min" ? [tcl::mathfunc::min {*}$times] : [tcl::mathfunc::max {*}$times]}]
+            }
+            dict lappend through $output,$input,$side,$edge,delay $time
+            dict lappend through $output,$input,$side,$edge,slew [expr {$time eq "" ? "" : [::rsv_view_pin_value $pin slew_${side}_$edge]}]
+          }
         }
       }
     }
@@ -227,6 +288,12 @@ set templates "  lu_table_template(rsv_clock_load) \{
     variable_1 : input_net_transition;
     variable_2 : total_output_net_capacitance;
     index_1(\"[join $clock_slews ,]\");
+    index_2(\"[join $loads ,]\");
+  \}
+  lu_table_template(rsv_data_load) \{
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1(\"[join $data_slews ,]\");
     index_2(\"[join $loads ,]\");
   \}
   lu_table_template(rsv_clock_data) \{
@@ -273,6 +340,28 @@ foreach line [split $text \n] {
           append body "${indent}timing() \{\n$indent  related_pin : \"[get_full_name $clock_ports]\";\n$indent  timing_type : rising_edge;\n$indent  when : \"$condition\";\n$tables$indent\}\n"
         }
       }
+      combinational {
+        regexp {related_pin : "([^"]+)";} $group -> related
+        set sense ""
+        if {[regexp {\n(\s*timing_sense : \S+;)} $group -> sense]} {
+          append sense \n
+        }
+        foreach side {max min} {
+          set tables ""
+          foreach edge {rise fall} {
+            foreach {kind figure} [list cell_$edge delay ${edge}_transition slew] {
+              append tables [::rsv_view_table $kind rsv_data_load \
+                [dict get $through $pin,$related,$side,$edge,$figure] [llength $data_slews] "$indent  "]
+            }
+          }
+          if {[regexp -all {values} $tables] != 4} {
+            set body ""
+            break
+          }
+          set condition [expr {$side eq "max" ? "" : "!"}][get_full_name $clock_ports]
+          append body "${indent}timing() \{\n$indent  related_pin : \"$related\";\n$sense$indent  timing_type : combinational;\n$indent  when : \"$condition\";\n$tables$indent\}\n"
+        }
+      }
       setup_rising - hold_rising {
         set check [expr {$type eq "setup_rising" ? "setup" : "hold"}]
         set tables ""
@@ -285,7 +374,7 @@ foreach line [split $text \n] {
       }
     }
     if {$body eq ""} {
-      if {$type in {rising_edge setup_rising hold_rising}} {
+      if {$type in {rising_edge combinational setup_rising hold_rising}} {
         lappend kept $pin/$type
       }
       append output $group

@@ -309,6 +309,45 @@ foreach {check side} {setup max hold min} {
 }
 puts "slack found ([elapsed] s)"
 
+# boundary pins
+# Worst setup and hold slack at every partition pin and top-level port, for
+# the comparison with the views (scripts/view_check). The reference pin's
+# clock arrival goes with them, because a view instanced alone has no
+# register to count the port budgets from.
+source $project/scripts/view_check/boundary_slack.tcl
+set stream [open $out/boundary.txt w]
+puts $stream "run [expr {[info exists ::env(FLAT_RUN)] ? $::env(FLAT_RUN) : "none"}]"
+puts $stream "session flat $mode $corner"
+if {$reference ne "none"} {
+  set vertex [lindex [[get_pins $reference] vertices] 0]
+  set arrivals {}
+  foreach side {min max} {
+    set times {}
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      lappend times [[$paths next] arrival]
+    }
+    $paths finish
+    if {![llength $times]} {
+      fail "the reference pin $reference has no $side clock arrival"
+    }
+    lappend arrivals [format %.3f [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]]
+  }
+  puts $stream "reference $reference [join $arrivals]"
+}
+foreach name $instances {
+  puts $stream "instance $name [dict get $module_of $name]"
+  foreach pin [get_pins $name/*] {
+    write_boundary_slack $stream [get_full_name $pin] [get_property $pin direction] [boundary_loads $pin]
+  }
+}
+foreach port [get_ports *] {
+  write_boundary_slack $stream [get_full_name $port] [get_property $port direction] [list [sta::get_port_pin $port]]
+}
+puts $stream done
+close $stream
+puts "boundary slack written ([elapsed] s)"
+
 # paths across partition edges
 # Each partition's pins, clock aside, are a -through point, so a path that
 # stays inside one partition is never listed.

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Flat timing of rsv_top over its modes and corners, with a summary and a verdict
 # usage: run_flat_timing.sh --top NETLIST SPEF --partition MODULE NETLIST SPEF ... [--modes "func shift"]
-#        [--corners "slow fast"] [--out DIR] [--jobs 2]
+#        [--corners "slow fast"] [--out DIR] [--jobs 2] [--threads 4]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -13,6 +13,7 @@ modes="func shift"
 corners="slow fast"
 out=$project/build/flat/run
 jobs=2
+threads=4
 
 while [ $# -gt 0 ]; do
   case $1 in
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
     --sdc) sdc=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --threads) threads=$2; shift 2 ;;
     *) echo "FAIL unknown argument $1"; exit 1 ;;
   esac
 done
@@ -38,6 +40,9 @@ if [ -z "$top" ] || [ -z "$partitions" ]; then
 fi
 if [ "$jobs" -gt 2 ]; then
   jobs=2
+fi
+if [ "$threads" -gt 4 ]; then
+  threads=4
 fi
 
 # An unknown mode would silently get no case analysis, so each must be named in the SDC.
@@ -87,7 +92,7 @@ for mode in $modes; do
     rm -rf "$session"
     mkdir -p "$session"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP="$top" FLAT_PARTITIONS="$partitions" FLAT_OUT=$session \
-      FLAT_SDC=$sdc FLAT_RUN=$run_id sta -no_init -no_splash -threads 1 -exit "$here/flat_timing.tcl" >"$session/sta.log" 2>&1 &
+      FLAT_SDC=$sdc FLAT_RUN=$run_id sta -no_init -no_splash -threads "$threads" -exit "$here/flat_timing.tcl" >"$session/sta.log" 2>&1 &
     session_of[$!]=${mode}_$corner
     running=$((running + 1))
     if [ $running -ge "$jobs" ]; then
@@ -236,8 +241,8 @@ for mode in $modes; do
     [ -n "$reference" ] && echo "NOTE $mode/$(label "$corner") port budgets count from $reference"
   done
 done
-echo "wall time: ${wall} s for $(echo $modes | wc -w) modes x $(echo $corners | wc -w) corners, $jobs sessions at a time"
-echo "reports: $out/MODE_CORNER/{setup,hold,crossing}.rpt"
+echo "wall time: ${wall} s for $(echo $modes | wc -w) modes x $(echo $corners | wc -w) corners, $jobs sessions at a time, $threads threads each"
+echo "reports: $out/MODE_CORNER/{setup,hold,crossing}.rpt, boundary pin slack in $out/MODE_CORNER/boundary.txt"
 echo
 
 for message in "${estimates[@]}"; do
