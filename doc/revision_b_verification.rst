@@ -267,8 +267,28 @@ bank's ready signal that chooses between the banks, so the drain takes the
 odd bank first, as revision A's mutant 101 does. Mutant 91 writes the
 region count into the even bank's descriptor slot at the tail in every
 cycle. That slot is free unless four regions of one parity wait in the bank,
-and we did not work out whether any input can fill the queue. Top mutant 92
-is revision A's top mutant 92, the lost reset of one slice's fill strobe.
+and we did not work out whether any input can fill the queue.
+
+The top's draw has revision A's control mutants 92 and 93 at the same
+numbers (``signoff run signoff/rsv_top_b.toml --only mutants -j 3`` on the
+RTL of 7266947 with the patches of revision B, before the case below). Mutant 92 is the lost reset of
+``fill_valid`` in slice 2's drain (``rsv_slc_drain.sv``, line 103). The
+patches change neither the drain, the read-ahead slots, SCH's candidate
+table reset nor the reset stages, so the reasons in the section on
+top-level survivors hold as they stand. It survives and is listed under Not
+covered. Mutant 93 is the stuck fill condition of ``entry_region[13]``, at
+line 94 of the patched pick. Before the case at the end of ``credits`` was
+added, revision B's ``reset`` caught it, which revision A's does not. We
+did not look into which state of ``reset`` shows it there.
+
+Revision B's bench takes the new case from revision A's through its patch,
+so it runs there too. The bench built on revision B's RTL with mutant 93
+applied by hand, and the RTL's assertions left out, fails ``credits`` with
+``no end after 3000 cycles`` at cycle 6922, and the unchanged RTL passes.
+With this bench, ``signoff run signoff/rsv_top_b.toml --only mutants -j 2``
+catches mutant 93 in ``credits`` with the same line. The draw gives 30 of
+30 over all modules and 19 of 20 in control logic, and 92 is the one
+survivor (677 s).
 
 The SCH survivors were not analysed in full. Mutant 0 sticks bit 5 of the
 first region column, which is bit 10 of the rectangle's left edge, and no

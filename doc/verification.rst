@@ -425,30 +425,114 @@ must round to 2. The one coverage miss of that time was a job's answer and a
 ``READ`` answer entering an empty response queue together, which the
 back-to-back ``READ`` packets at the end of ``queue`` now reach.
 
-Two survivors cannot be seen at the pins. Mutant 29 changes the priority
-between two candidates of the write pick. The interface specification
-leaves the order of writes free, and the channel spacing and credit checks
-still hold. Mutant 92 drops the reset of the drain's fill strobe in one
-slice. It shows only after a reset of one cycle, when the strobe writes a
-stale word into a read-ahead slot that is always filled again before it is
-picked. The eight one-cycle resets in ``reset`` were added for it, and the
-mutant still passes them, as expected.
+Mutant 29 of an earlier draw cannot be seen at the pins. It changes the
+priority between two candidates of the write pick. The interface
+specification leaves the order of writes free, and the channel spacing and
+credit checks still hold.
 
-The sign-off runs on ``route-top-7`` (``signoff-top-6`` and
-``signoff-top-7``) and on ``route-top-11`` (``signoff-top-9``) drew
-survivors 92 and 93 of the control set. Mutant 93 sticks the fill flag of
-entry 13 of SCH's write pick at 1 in the register update alone
-(``rtl/sch/rsv_sch_pick.sv``, line 92), so entry 13 (slice 1, read-ahead
-slot 3) takes slice 1's fill address, channel and region on every cycle,
-while its valid flag still follows the true fill. Read from the RTL, not
-run: the mutant changes a pin only when entry 13 waits in the pick with
-slot 3's sector while slice 1 fills another slot with a different sector,
-which needs all four of slice 1's read-ahead slots taken and entry 13's
-channel held without credit across that fill. Whether any bench workload
-reaches that state was not measured. A case that starves one channel of credit while slice 1's other slots fill
-would show it; it was not written, since a bench change reruns every
-level's sign-off, and the survivor stands as a listed weakness of the
-top's bench.
+The current draw leaves two survivors in the control set before the case
+below was added (``signoff run signoff/rsv_top.toml --only mutants -j 4``
+on the RTL of 7266947, which is unchanged since 7b78c29):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Place
+     - Change
+   * - 92
+     - ``rtl/slc/rsv_slc_drain.sv``, line 103
+     - The local reset is stuck inactive for ``fill_valid`` of slice 2's
+       drain (``u_slc2.u_drain``). ``read_valid_q`` in the same block keeps
+       its reset. Sign-off names the net ``u_slc2.g_bank[0].u_bank.rst_local_n``
+       because one flop (``rst_local_q``) resets the whole slice.
+   * - 93
+     - ``rtl/sch/rsv_sch_pick.sv``, line 92
+     - The fill condition of entry 13 (slice 1, slot 3) is stuck at 1 for
+       ``entry_region`` only, so ``entry_region[13]`` loads slice 1's
+       ``fill_region`` at every edge. ``entry_addr[13]`` and
+       ``entry_channel[13]`` still load on a fill alone.
+
+**Mutant 93.** ``fill_region`` of a slice holds the region of the last
+sector that the slice announced. A picked entry's region travels with its
+address through the write staging, and when the sector leaves it counts one
+sector off that region in the region table. With the mutant, entry 13
+retires the region of slice 1's latest announcement. The two differ only
+when slice 1 announces a sector of another region (modulo 8) while slot 3
+waits. Slot 3 is reserved only when slots 0 to 2 are busy, and no run made
+slice 1 move its other slots into a new region while slot 3 held a sector.
+A scratch probe on the unchanged RTL found no pick of entry 13 in that
+state in any of the ten runs.
+
+We added that state to the end of ``credits``:
+
+1. A two-cycle reset clears the credits left from the bursts.
+2. A 4-sample RGBA8 job of 1,024 by 2 pixels, linear, gets no credits for
+   600 cycles. Each of its 32 regions holds two sectors of each slice, so
+   slice 1 fills slots 0 and 1 from region 0 and slots 2 and 3 from
+   region 1.
+3. For 500 cycles every channel gets up to four credits, except the
+   channels of slice 1's region 1 sectors (5 and 7 at these bases). A
+   setup check stops the run if a region 0 sector of slice 1 is on either
+   of them. Slots 0 and 1 move on to regions 2 and later, while slot 3 keeps its
+   region 1 sector.
+4. Credits then flow on every channel, and the job must end within 3,000
+   cycles.
+
+With the mutant, slot 3's sector retires region 6, the region of slice 1's
+last announcement in this run, instead of region 1. Region 1 keeps one
+sector outstanding, so its table entry is never freed, region 9 is never
+admitted and the job is never answered::
+
+    BENCH FAIL cycle 6908: no end after 3000 cycles: 1 answers and 1 jobs outstanding
+
+This was seen with the mutant applied by hand to a copy of the RTL and the
+RTL's assertions left out, as sign-off builds its mutants. The unchanged
+RTL passes, and the probe sees exactly one pick of entry 13 in the state,
+at cycle 3934. Seeds 1 to 6 gave the same result. The case adds 1,598
+cycles to ``credits`` (2,793 to 4,391), well under a tenth of a second of
+Verilator time.
+
+Sign-off's own run agrees. With this bench, ``signoff run
+signoff/rsv_top.toml --only mutants -j 2`` on the same RTL catches mutant 93
+in ``credits`` with the line above. The draw then gives 30 of 30 over all
+modules and 19 of 20 in control logic, and 92 is the one survivor (659 s).
+
+**Mutant 92.** No pin can see this mutant, for these reasons:
+
+1. ``fill_valid`` drives only the read-ahead slots. There it opens the
+   clock gate of word ``fill_word`` of slot ``fill_slot``, and it sets
+   ``full_q``, which only the RTL's assertions read. Sign-off mutates the
+   RTL without its assertions, so ``full_q`` is removed and the word write
+   is the one load left.
+2. The mutant differs from the design only at the first edge at which the
+   slice's local reset is low. There ``fill_valid`` takes ``read_valid_q``
+   instead of 0. ``read_valid_q`` is reset at that edge, so ``fill_valid``
+   is 0 in both from the next edge on. When ``read_valid_q`` was high, the
+   mutant writes the word read in flight into its slot at the next edge. Nothing else
+   changes.
+3. A slot reaches a pin only through ``sec_data``, which loads only while
+   the slice's registered pick (``pick_valid_q``) is high. SCH and every
+   slice take their local reset from the third reset stage, so SCH's
+   candidate table (``entry_valid``) and the slot state are reset at the
+   same edge. After it, a slot can be picked only once it has been reserved
+   and announced again.
+4. A reservation is registered one edge after the reset at the earliest,
+   and the four words of the new sector are written three to six edges
+   after that, before SCH can pick the slot. So every word of a picked slot
+   was written after the extra word, and ``sec_data``, ``wr_data`` and every
+   other pin are as without the mutant.
+
+Step 4 is the design's own ordering (the last word lands one edge before
+SCH's earliest pick), which every data check of the bench relies on. We also
+ran the mutant, applied by hand to slice 2 alone with the assertions left
+out, against the unchanged RTL. In each of the ten runs every output pin
+had the same value in every cycle. The extra fill happened nine times in
+``reset`` (its first reset and the eight one-cycle resets, which were added
+for this mutant) and once in every other run, at the first reset after a
+random start. Sign-off's proof leaves the mutant undecided, so it stays a
+survivor and is listed under Not covered.
 
 Slice survivors
 ^^^^^^^^^^^^^^^
@@ -567,6 +651,11 @@ Not covered
   layout checks wait for the respun databases (section Revision B).
 - Scan ports are held at 0 in the bench. Scan shift is simulated by its own
   check (above).
+- Top mutant 92, the lost reset of ``fill_valid`` in slice 2's drain,
+  changes no pin (section Top-level survivors) and survives in both
+  revisions. The bench cannot tell whether the word read in flight at a
+  reset is dropped or written, so that reset is checked only by reading the
+  RTL.
 - The bench allows 16 cycles from a job's last write to its answer being
   queued, and from a change of job state to ``STATUS`` showing it, because
   the specification gives neither latency.

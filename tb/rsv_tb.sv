@@ -1173,6 +1173,7 @@ module rsv_tb;
     tracked_job tracked;
     int channel;
     int slowest;
+    logic [7:0] starved;
 
     // every sector on one channel, credits one at a time
     credit_auto = 0;
@@ -1238,6 +1239,49 @@ module rsv_tb;
     credit_target = 4;
     credit_percent = 30;
     wait_idle(20000);
+
+    // one channel starved across region boundaries
+    // With no credits at all, slice 1 fills its four read-ahead slots with
+    // its sectors of regions 0 and 1, older first. Credits then return on
+    // every channel except those of its region 1 sectors, so slots 0 and 1
+    // move on to later regions while slot 3 still holds region 1. That
+    // sector must still retire region 1, or region 9 is never admitted.
+    job = make_job(FORMAT_RGBA8, 0, SWIZZLE_LINEAR, 32, 2, 0, 1024, 0, 2, 32'h001E_0000, 32'h0076_0000);
+    job.build();
+    starved = '0;
+    for (int region = 1; region >= 0; region--) begin
+      for (int x = 32 * region; x < 32 * region + 32; x++) begin
+        for (int y = 0; y < 2; y++) begin
+          byte_addr_t address;
+          address = job.destination_address(x, y);
+          if (job.slice_of(x, y) == 1 && region == 1) begin
+            starved[write_channel(address[39:5])] = 1;
+          end else if (job.slice_of(x, y) == 1 && starved[write_channel(address[39:5])]) begin
+            $fatal(1, "test setup: slice 1 writes a starved channel in region 0");
+          end
+        end
+      end
+    end
+
+    // The reset clears the credits left from the bursts.
+    credit_auto = 0;
+    reset_for(2);
+    run_job(job, tracked);
+    wait_cycles(600);
+    for (int i = 0; i < 500; i++) begin
+      for (int c = 0; c < 8; c++) begin
+        if (!starved[c] && engine_credits[c] + credit_todo[c] < 4) begin
+          credit_todo[c]++;
+        end
+      end
+      @(negedge clk);
+    end
+    $display("starved channels %b: %0d of %0d sectors written, %0d left in region 1", starved, tracked.writes_done,
+             tracked.job.image.size(), tracked.region_left[1]);
+    credit_auto = 1;
+    credit_target = 64;
+    credit_percent = 100;
+    wait_idle(3000);
   endtask
 
   // back-pressure on every port
