@@ -42,8 +42,13 @@ namespace eval ::rsv_eco {
   # Hold slack wanted at the fast corner, and setup slack kept at the slow
   # one. Flat timing read hold inside the slices 3.3 ps worse than the
   # views at their pins (route-top-10), so the target is 8 ps.
+  # The setup kept is 20 ps: with the views' hold checks from the latest
+  # capture clock, SCH's wr_credit inputs read down to -2.4 ps of hold at FF
+  # with 44 to 59 ps of setup, which a keep of 30 ps left without a cell
+  # (route-top-15). The setup swaps after the reroute take any path that
+  # ends under 4 ps.
   variable hold_target 8.0
-  variable setup_keep 30.0
+  variable setup_keep 20.0
   # slew over which a scan-enable load moves, against the 320 ps limit
   variable slew_limit 288.0
   # pad stages taken off each late partition tap (measure_tap_pads)
