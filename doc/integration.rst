@@ -53,17 +53,35 @@ mean clock arrival (``-reference_pin``), as the sign-off constraints define
 them, so they are only valid together with the netlist of the same level
 and revision.
 
-Each Liberty view gives an output one clock-to-output arc, which
-OpenSTA's ``write_timing_model`` takes from the level's latest clock path,
-and the chip's timer uses it for hold as well. Inside the slice the
-earliest path to an output was 25.6 ps shorter than the latest at SS with
-no derate (``runs/top_route_13.rst``), and the top read hold out of its
-partitions 12.5 to 17.9 ps better than flat timing did. Hold into a chip
-register from an engine output, and setup into an engine input (inferred
-from the equal gap on the top's scan inputs), should therefore keep that much margin at the chip, or be timed flat with the
-netlists and SPEF of all three levels. The top's own spread is not
-measured; its registers' clock arrivals span 359 to 694 ps at SS
-(``route-top-14``).
+Each Liberty view serves setup and hold at its own corner. The chip reads
+``LEVEL_slow.lib`` for both checks at SS and ``LEVEL_fast.lib`` for both at
+FF, and applies its own 5% derate to the view's arcs and its own clock
+uncertainty, since the views carry neither. The flow writes the views from
+the level's own timing of its routed database, as follows.
+
+- Every output has two clock-to-output arcs. The arc with the condition
+  ``clk`` follows the latest clock path and register, and the arc with
+  ``!clk`` follows the earliest. A timer takes the later of the two for
+  setup and the earlier for hold. The conditions only keep the timer from
+  merging the two arcs, and no mode holds ``clk`` constant.
+- SCH's one combinational arc (``rst_port_n`` to ``wr_valid``) has a
+  latest and an earliest table in the same way.
+- Every input's setup check counts from the earliest capture clock path and
+  its hold check from the latest, with the level's 5% derates.
+- Arcs and checks are tables over the clock pin's slew (10 and 60 ps), the
+  data pin's slew (5 to 200 ps) and the load (1.4 to 92 fF), so the chip's
+  own slews and loads are interpolated rather than assumed.
+
+The project's view check compares every partition pin and every engine port
+through the views against flat timing of all three levels, at SS and FF in
+both modes, and fails when a view reads any pin more than 1 ps better than
+flat timing. It does not pass yet (``runs/view_bounds.rst``). Its
+per-pin figures come from OpenSTA's pin slack property, which misses a
+view's earliest arc, and the views' lumped clock pin capacitance makes a
+top's clock stage into a slice about 10 ps slower than flat timing reads
+it, which is optimistic for hold out of that slice. Until the check
+passes, the chip should time the engine flat with the netlists and SPEF of
+all three levels, or keep that much margin on hold from an engine output.
 
 The reorder-bank SRAM (``fakeregfile_128x64``) comes from the kit as an
 abstract with a typical timing view and no layout. Its cell in the GDS is

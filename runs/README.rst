@@ -987,6 +987,141 @@ the figure.
      - -
      - -
      - PASS in both modes at both corners; base XOR empty, scan, targets, IR sum and every bad-input test pass
+   * - ``route-slc-6``
+     - ``rsv_slc``
+     - route-slc-5 from its fill stage with the fixed post-route swap step (margin in ps, nets renamed before extraction)
+     - +14.9 (flow's reading)
+     - -
+     - +2.5 (flow's reading)
+     - 0
+     - 0 (router)
+     - 440 nets renamed, 0 cells to SLVT for setup, 1 for slew; hold cells 1.9% as route-slc-5
+   * - ``route-sch-6``
+     - ``rsv_sch``
+     - route-sch-5 from its fill stage with the fixed post-route swap step
+     - +18.2 (flow's reading)
+     - -
+     - +7.5 (flow's reading)
+     - 0
+     - 0 (router)
+     - 225 nets renamed, 0 cells to SLVT for setup, 1 for slew; hold cells 7.9% as route-sch-5
+   * - ``signoff-slc-5``
+     - ``rsv_slc``
+     - full sign-off of route-slc-6
+     - +8.2
+     - -
+     - +4.0
+     - 0
+     - pass
+     - SIGNOFF PASS (27 checks); figures equal signoff-slc-4
+   * - ``signoff-sch-11``
+     - ``rsv_sch``
+     - full sign-off of route-sch-6
+     - +17.6
+     - -
+     - +4.5
+     - 0
+     - pass
+     - SIGNOFF PASS (26 checks); figures equal signoff-sch-10
+   * - ``route-top-15``
+     - ``rsv_top``
+     - the top from synthesis on views with earliest and latest arcs, ECO without partition margins and with tap lateness measured in the run
+     - +14.3 (ECO's reading)
+     - -
+     - -2.4 (ECO's reading, u_sch/wr_credit[7])
+     - 0
+     - 0 (router)
+     - 27,588 cells, 3,574 hold cells (13.0%); 249 ECO delay cells, none on paths from a partition; 3 pad stages off
+   * - ``view-check-15``
+     - all
+     - view check on route-top-15 and its views, both modes, SS and FF
+     - +17.1 (slice pins, view minus flat)
+     - -
+     - +57.7 (SS, view minus flat)
+     - -
+     - -
+     - FAIL: pin slack property misses the views' earliest arcs; lumped clock pin capacitance about 10 ps optimistic for hold out of a slice
+   * - ``route-slc-7``, ``route-sch-7``
+     - partitions
+     - make signoff on a clean clone of a3347ef: both partitions from the RTL
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - same databases as route-slc-6 and route-sch-6 (same ECO log lines and sign-off figures)
+   * - ``try-slc``, ``try-sch``
+     - partitions
+     - sign-off of route-slc-7 and route-sch-7 in that make signoff
+     - +8.2 / +17.6
+     - -
+     - +4.0 / +4.5
+     - 0
+     - pass
+     - SIGNOFF PASS (26 and 25 checks, lock N/A)
+   * - ``try-slc-b``, ``try-sch-b``
+     - partitions
+     - revision B respins and sign-off in that make signoff
+     - +9.4 / +17.4
+     - -
+     - +5.0 / +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS (28 and 27 checks); figures equal clean-slc-b and clean-sch-b
+   * - ``route-top-16``
+     - ``rsv_top``
+     - the top in that make signoff, on the bounded views, with the ECO keeping 20 ps of setup (a4fd203, pulled into the clone during global placement)
+     - +14.3 (ECO's reading)
+     - -
+     - +1.7 (ECO's reading)
+     - 0
+     - 0 (router)
+     - 27,593 cells, 3,579 hold cells (13.0%); 254 ECO delay cells, none on paths from a partition; 167 scan-feed buffers to BUFx12f SLVT; 3 pad stages off
+   * - ``try-top``
+     - ``rsv_top``
+     - sign-off of route-top-16 in that make signoff
+     - +14.3
+     - -
+     - +3.3
+     - 0
+     - pass
+     - SIGNOFF PASS (28 checks, lock N/A); port skew 45.0 ps, clock slew 35.1 ps, IR 1.65%
+   * - ``try-top-2``, ``try-top-b``
+     - ``rsv_top``
+     - after the stop: the top finished again from its routed database, and sign-off of both revisions
+     - +14.3
+     - -
+     - +3.3
+     - 0
+     - pass
+     - SIGNOFF PASS (29 and 30 checks, lock N/A)
+   * - ``try-flat``
+     - all
+     - flat timing of revision A after the stop
+     - +12.8
+     - 0
+     - +3.0 (SS), +4.4 (FF)
+     - -
+     - -
+     - PASS in both modes at both corners
+   * - ``try-flat-b``
+     - all
+     - flat timing of revision B (route-top-16's respin with the respun partitions), after the make signoff was stopped
+     - +9.6
+     - 0
+     - +1.5 (SS), +5.4 (FF)
+     - -
+     - -
+     - PASS in both modes at both corners
+   * - ``try-view-b``
+     - all
+     - view check of revision B, same build
+     - +17.2 (slice pins, view minus flat)
+     - -
+     - +57.9 (SS, view minus flat)
+     - -
+     - -
+     - FAIL, as view-check-15
 
 Records
 -------
@@ -1057,10 +1192,15 @@ Records
   ``4b44218``, with the margins on and the scan feeds upsized
   (``route-top-14``): sign-off passes at every level in both revisions and
   flat timing passes.
+- ``view_bounds.rst``: views with earliest and latest arcs and checks from
+  the worse capture clock, the top's ECO without margins, the view check
+  and why it still fails (``route-top-15``).
+- ``release_1_1_attempt.rst``: ``make signoff`` on a clean clone toward
+  release 1.1, and its verdicts.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-14``, the flow's own
+``rsv_top_routed.png`` (the top's from ``route-top-16``, the flow's own
 picture of the final routing).
-``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-14``.
+``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-16``.

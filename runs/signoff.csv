@@ -68,19 +68,19 @@ rsv_slc_b,wire_length_um,247479
 rsv_top,bench_cycles,6450
 rsv_top,bench_sectors_per_cycle_4x,1
 rsv_top,bench_sectors_per_cycle_8x,0.5006
-rsv_top,cell_area_um2,4133.47
+rsv_top,cell_area_um2,4112.84
 rsv_top,core_area_um2,93952.1
 rsv_top,die_area_um2,95307
 rsv_top,die_aspect,1.48211
 rsv_top,excepted_endpoints,0
 rsv_top,exceptions,2
-rsv_top,hold_slack_ns,0.003665
+rsv_top,hold_slack_ns,0.003332
 rsv_top,period_ns,0.943
-rsv_top,power_mw,187.874
-rsv_top,setup_slack_ns,0.005701
+rsv_top,power_mw,187.627
+rsv_top,setup_slack_ns,0.014349
 rsv_top,synth_cells,15372
 rsv_top,timed_endpoints,25998
-rsv_top,wire_length_um,750943
+rsv_top,wire_length_um,751151
 rsv_top_b,bench_alpha_halves_4x,465
 rsv_top_b,bench_alpha_halves_8x,493
 rsv_top_b,bench_closest_channel_gap,4
