@@ -109,9 +109,11 @@ write_view = RSV_VIEW_DATABASE=$(CURDIR)/$(2) \
   TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
   RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$(4)
 
+# The view session and the pi models of its input pins (flow/common/pi_model.py)
+VIEW_SCRIPTS := flow/common/views.tcl flow/common/pi_model.py
 # The stamps depend on their inputs rather than on FORCE. With FORCE, Make 4.4
 # remade every view after the first that shared the stamp.
-$(VIEW_DIR)/%.md5 $(FLOW_VIEW_DIR)/%.md5: flow/common/views.tcl constraints/%.sdc
+$(VIEW_DIR)/%.md5 $(FLOW_VIEW_DIR)/%.md5: $(VIEW_SCRIPTS) constraints/%.sdc
 	@mkdir -p $(@D)
 	@cat $^ | md5sum > $@.new
 	@if ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi

@@ -57,11 +57,11 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2).spef: $(call handoff_final,$(1),$(2)).spef
 
 # views
 $(call handoff_views,$(1))/$(2)_slow.lib: $(call handoff_final,$(1),$(2)).odb $(call handoff_final,$(1),$(2)).spef \
-  flow/common/views.tcl constraints/$(2).sdc \
+  $(VIEW_SCRIPTS) constraints/$(2).sdc \
   $(if $(filter rsv_top,$(2)),$(call handoff_views,$(1))/rsv_slc_slow.lib $(call handoff_views,$(1))/rsv_sch_slow.lib)
 	$$(call handoff_liberty,$(1),$(2),slow)
 $(call handoff_views,$(1))/$(2)_fast.lib: $(call handoff_final,$(1),$(2)).odb $(call handoff_final,$(1),$(2)).spef \
-  flow/common/views.tcl constraints/$(2).sdc \
+  $(VIEW_SCRIPTS) constraints/$(2).sdc \
   $(if $(filter rsv_top,$(2)),$(call handoff_views,$(1))/rsv_slc_fast.lib $(call handoff_views,$(1))/rsv_sch_fast.lib)
 	$$(call handoff_liberty,$(1),$(2),fast)
 $(call handoff_views,$(1))/$(2).lef: $(call handoff_views,$(1))/$(2)_slow.lib

@@ -71,7 +71,7 @@ revision-b-synth-rsv_slc revision-b-synth-rsv_sch: revision-b-synth-%: revision-
 # corner in a session of its own as for revision A
 REVISION_B_VIEW_DIR := build/flow/views_revb
 
-$(REVISION_B_VIEW_DIR)/%.md5: flow/common/views.tcl constraints/%.sdc
+$(REVISION_B_VIEW_DIR)/%.md5: $(VIEW_SCRIPTS) constraints/%.sdc
 	@mkdir -p $(@D)
 	@cat $^ | md5sum > $@.new
 	@if ! cmp -s $@.new $@; then mv $@.new $@; else rm $@.new; fi

@@ -115,6 +115,10 @@ verdict early-rsv_sch $?
 make early-synth-rsv_top > "$log/early-rsv_top.log" 2>&1
 verdict early-rsv_top $?
 
+# OpenSTA's pin slack with and without CRPR, which the view check relies on
+sta -no_init -exit tests/view_check/crpr_vertex_slack.tcl > "$log/crpr-vertex-slack.log" 2>&1
+verdict crpr-vertex-slack $?
+
 # the project's own floorplan and scan check
 make check-floorplan-rsv_slc > "$log/check-floorplan-rsv_slc.log" 2>&1
 verdict check-floorplan-rsv_slc $?

@@ -131,6 +131,50 @@ if {![regexp {lu_table_template\(template_1\) \{[^\}]*index_1\("([^"]+)"\)} $tex
 }
 set loads [split [string map {" " ""} $loads] ,]
 
+# Input pin capacitance
+# The model gives each input pin its net's whole capacitance as one lump.
+# Driven from the top, the net's resistance shields part of it: the top's
+# last clock stage into a slice took 46.3 ps into the view's 18.3 fF and
+# 36.6 ps flat (route-top-16), so the view launched late, which reads
+# hold out of the slice too well. Each input therefore gets a capacitance
+# range from its net's pi model (flow/common/pi_model.py): early timing
+# reads the near capacitance, which no driver sees less of, and late
+# timing the whole net, which no driver sees more of. Views of a database
+# without SPEF (the placed partitions of CI) keep the lump.
+set pin_ranges {}
+if {[file exists $parasitics]} {
+  set loads_file $::env(RSV_VIEW_DIR)/${design}_$::env(CORNERS).loads
+  set stream [open $loads_file w]
+  foreach port [all_inputs] {
+    set net [[[sta::get_port_pin $port] term] net]
+    if {$net eq "NULL" || $net eq ""} continue
+    puts $stream "port [string map {\\ {}} [get_full_name $port]]"
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_top_level_port] || ![$pin is_load]} continue
+      set library_port [$pin liberty_port]
+      if {$library_port eq "NULL" || $library_port eq ""} {
+        utl::error FLW 976 "[get_full_name $pin] on the net of [get_full_name $port] has no Liberty port"
+      }
+      puts $stream "load [string map {\\ {}} [get_full_name [$pin instance]]]:[$pin port_name] [get_property $library_port capacitance]"
+    }
+    $pins finish
+  }
+  close $stream
+  if {[catch {exec python3 [file dirname [info script]]/pi_model.py $parasitics $loads_file} result]} {
+    utl::error FLW 977 "pi models of the input nets failed: $result"
+  }
+  foreach line [split $result \n] {
+    if {[llength $line] != 6 || [lindex $line 0] ne "pi"} {
+      utl::error FLW 978 "unparsed pi model line '$line'"
+    }
+    lassign $line - port near far resistance total
+    dict set pin_ranges $port [list $near $total]
+  }
+  utl::info FLW 979 "[dict size $pin_ranges] input pins get a capacitance range from their pi models"
+}
+
 proc ::rsv_view_pin_value {pin property} {
   set value [get_property $pin $property]
   if {![string is double -strict $value] || abs($value) > 1e6} {
@@ -416,6 +460,50 @@ foreach {port value} $constants {
 set pins [regsub -all {direction : (input|output);\n} $text "&      max_transition : 320;\n" text]
 if {!$pins} {
   utl::error FLW 965 "no pin in $view"
+}
+# Each input with a pi model gets its capacitance range after the
+# capacitance that the model wrote (the whole net), from the near
+# capacitance to that.
+if {[dict size $pin_ranges]} {
+  set output ""
+  set pin ""
+  set pending ""
+  set ranged {}
+  set shielded {}
+  foreach line [split $text \n] {
+    if {$pending ne "" && ![regexp {^\s*(rise_|fall_)?capacitance : } $line]} {
+      append output $pending
+      set pending ""
+    }
+    if {[regexp {^\s*(pin|bus)\("(.+)"\) \{} $line -> - pin]} {
+    } elseif {[dict exists $pin_ranges $pin] && [regexp {^(\s*)capacitance : ([-0-9.e]+);} $line -> indent lump]} {
+      if {$pin in $ranged} {
+        utl::error FLW 1060 "pin $pin of $view has two capacitances"
+      }
+      lassign [dict get $pin_ranges $pin] near total
+      set near [expr {min($near, $lump)}]
+      set pending [format "%srise_capacitance_range(%.5f, %.5f);\n%sfall_capacitance_range(%.5f, %.5f);\n" \
+        $indent $near $lump $indent $near $lump]
+      lappend ranged $pin
+      lappend shielded [list $pin [expr {$lump - $near}] $lump $near $total]
+    }
+    append output $line\n
+  }
+  append output $pending
+  set text [string range $output 0 end-1]
+  set missing {}
+  foreach pin [dict keys $pin_ranges] {
+    if {$pin ni $ranged} {
+      lappend missing $pin
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 1 $shielded] 0 4] {
+    lassign $entry pin - lump near total
+    utl::info FLW 1061 [format "%s: capacitance %.2f fF, near %.2f fF (pi model total %.2f fF)" $pin $lump $near $total]
+  }
+  if {[llength $missing]} {
+    utl::error FLW 1062 "[llength $missing] inputs with a pi model have no capacitance in $view: [lrange $missing 0 9]"
+  }
 }
 set file [open $view w]
 puts -nonewline $file $text

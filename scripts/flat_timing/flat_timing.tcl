@@ -318,6 +318,7 @@ source $project/scripts/view_check/boundary_slack.tcl
 set stream [open $out/boundary.txt w]
 puts $stream "run [expr {[info exists ::env(FLAT_RUN)] ? $::env(FLAT_RUN) : "none"}]"
 puts $stream "session flat $mode $corner"
+boundary_crpr_off $stream
 if {$reference ne "none"} {
   set vertex [lindex [[get_pins $reference] vertices] 0]
   set arrivals {}
@@ -346,6 +347,7 @@ foreach port [get_ports *] {
 }
 puts $stream done
 close $stream
+boundary_crpr_restore
 puts "boundary slack written ([elapsed] s)"
 
 # paths across partition edges

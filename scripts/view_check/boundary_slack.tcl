@@ -1,5 +1,28 @@
 # Worst setup and hold slack at the boundary pins of a level, one line a pin
 
+# Both readings take the pins' slack with clock reconvergence pessimism
+# removal off. With it on, OpenSTA keeps one arrival per clock edge at a
+# pin, and the required time that it carries back from an endpoint holds
+# the CRPR credit of the path with the worst arrival there, not of the
+# path through the pin: a pin whose own path shares a long clock trunk
+# with its capture register then reads the credit of another, or the
+# reverse (tests/view_check/crpr_vertex_slack.tcl shows both readings on a
+# small netlist). Without CRPR the pin's slack is that of its worst path.
+# A view hides the partition's clock tree inside its arcs, so the common
+# clock path of a path through a view ends at the partition's clock pin,
+# where flat it may go on inside: a view's credit is never the larger.
+# The session's own timing checks keep CRPR: call this after them, and
+# boundary_crpr_restore after the boundary lines.
+proc boundary_crpr_off {stream} {
+  set ::boundary_crpr_was [sta::crpr_enabled]
+  sta::set_crpr_enabled 0
+  sta::find_requireds
+  puts $stream "crpr off"
+}
+proc boundary_crpr_restore {} {
+  sta::set_crpr_enabled $::boundary_crpr_was
+}
+
 # A hierarchical pin is no vertex of the timing graph, so its slack is read
 # at the leaf loads of its net on the far side: inside the instance for an
 # input, outside it for an output. Every path through the pin passes one of

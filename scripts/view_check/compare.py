@@ -50,6 +50,8 @@ def read_boundary(path, run=None):
             header.setdefault(key, []).append(words[1:])
         elif key == "fail":
             header["fails"].append(" ".join(words[1:]))
+        elif key == "crpr" and words[1:] == ["off"]:
+            header["crpr"] = "off"
         elif key == "done" and len(words) == 1:
             done = True
         else:
@@ -58,6 +60,8 @@ def read_boundary(path, run=None):
         raise Unreadable(f"{path}: the session failed: {'; '.join(header['fails'])}")
     if not done:
         raise Unreadable(f"{path} has no completion mark, so its session ended early")
+    if header.get("crpr") != "off":
+        raise Unreadable(f"{path} does not say that CRPR was off for its boundary slack, so it was written by an older script")
     if run is not None and header.get("run") != run:
         raise Unreadable(f"{path} is of run {header.get('run')}, not of this run ({run})")
     if not pins:

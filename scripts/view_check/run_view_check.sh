@@ -74,6 +74,7 @@ flat_usable() {
       session=$flat/${mode}_$corner
       [ -f "$session/results.txt" ] && [ -f "$session/boundary.txt" ] || return 1
       grep -q '^done' "$session/results.txt" && grep -q '^done' "$session/boundary.txt" || return 1
+      grep -q '^crpr off$' "$session/boundary.txt" || return 1
       run=$(awk '$1 == "run" { print $2; exit }' "$session/results.txt")
       [ "$(awk '$1 == "run" { print $2; exit }' "$session/boundary.txt")" = "$run" ] || return 1
       for file in "${inputs[@]}"; do

@@ -182,7 +182,7 @@ write_sdc [file rootname $out].sdc
 
 # slack at the boundary
 source $project/scripts/view_check/boundary_slack.tcl
-sta::find_requireds
+boundary_crpr_off $stream
 if {$reading eq "top"} {
   set count 0
   foreach cell [get_cells *] {

@@ -40,7 +40,7 @@ import sys
 
 source, target, pin, shortening = sys.argv[1], sys.argv[2], sys.argv[3], float(sys.argv[4])
 lines = open(source).read().split("\n")
-inside_pin = inside_arc = inside_delay = False
+inside_pin = inside_arc = inside_delay = in_values = False
 edited = 0
 for number, line in enumerate(lines):
     if re.match(r'    (pin|bus)\(', line):
@@ -49,12 +49,18 @@ for number, line in enumerate(lines):
         inside_arc = False
     elif inside_pin and "timing_type : rising_edge;" in line:
         inside_arc = True
+    elif inside_pin and inside_arc and re.match(r'\s+when : "!', line):
+        # the earliest arc, which hold reads; setup reads the latest
+        inside_arc = False
     elif inside_pin and inside_arc and re.match(r"\s+cell_(rise|fall)\(", line):
         inside_delay = True
-    elif inside_delay and "values(" in line:
+    elif inside_delay and ("values(" in line or in_values):
+        # a table's rows (one a clock slew) run over several lines
         lines[number] = re.sub(r"-?\d+\.\d+", lambda value: f"{float(value.group()) - shortening:.5f}", line)
-        inside_delay = False
-        edited += 1
+        in_values = ");" not in line
+        if not in_values:
+            inside_delay = False
+            edited += 1
 if edited != 2:
     sys.exit(f"FAIL {edited} delay tables of {pin}'s clock-to-output arc were found in {source}, 2 expected")
 open(target, "w").write("\n".join(lines))
