@@ -33,6 +33,9 @@ proc ::rsv_clock_pin_buffer {} {
   # the pin's centre, brought inside the core
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax]) / double($unit)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax]) / double($unit)}]
+  # The scan reorder above changed the netlist after the last estimate,
+  # and insert_buffer refuses stale parasitics (EST-0104).
+  estimate_parasitics -placement
   insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
     -buffer_name rsv_clock_pin_buffer -net_name rsv_clock_pin
   utl::info FLW 1064 [format "clock pin buffer BUFx16f at (%.1f, %.1f) um ahead of the %d loads of the port's net" $x $y $loads]
