@@ -71,17 +71,42 @@ the level's own timing of its routed database, as follows.
 - Arcs and checks are tables over the clock pin's slew (10 and 60 ps), the
   data pin's slew (5 to 200 ps) and the load (1.4 to 92 fF), so the chip's
   own slews and loads are interpolated rather than assumed.
+- Every input pin carries a capacitance range as well as its capacitance.
+  The capacitance is the whole net inside the level, and the range runs
+  from the near capacitance of the net's pi model to that. A timer reads
+  the near figure in early timing and the whole net in late timing, so a
+  driver outside is never timed faster in late timing, nor slower in
+  early timing, than the net's resistance lets it be.
+
+Which file serves which check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - SS
+     - FF
+   * - setup (latest arcs and whole-net pin capacitance, setup tables)
+     - ``LEVEL_slow.lib``
+     - ``LEVEL_fast.lib``
+   * - hold (earliest arcs and near pin capacitance, hold tables)
+     - ``LEVEL_slow.lib``
+     - ``LEVEL_fast.lib``
+   * - parasitics of the level's own nets, for flat timing
+     - ``LEVEL.spef``
+     - ``LEVEL.spef``
 
 The project's view check compares every partition pin and every engine port
 through the views against flat timing of all three levels, at SS and FF in
 both modes, and fails when a view reads any pin more than 1 ps better than
-flat timing. It does not pass yet (``runs/view_bounds.rst``). Its
-per-pin figures come from OpenSTA's pin slack property, which misses a
-view's earliest arc, and the views' lumped clock pin capacitance makes a
-top's clock stage into a slice about 10 ps slower than flat timing reads
-it, which is optimistic for hold out of that slice. Until the check
-passes, the chip should time the engine flat with the netlists and SPEF of
-all three levels, or keep that much margin on hold from an engine output.
+flat timing (``scripts/view_check/README.rst``). It reads pin slack with
+CRPR off in both readings. It does not pass yet: on the last run's top,
+read before its ECO's hold cells, SCH's ``wr_credit[0]`` read 24.2 ps
+better for setup through the view than flat and ``wr_data[141]`` 18.4 ps
+better for hold (``runs/view_capacitance.rst``). Until the check passes,
+the chip should time the engine flat with the netlists and SPEF of all
+three levels; the views' figures are not bounds.
 
 The reorder-bank SRAM (``fakeregfile_128x64``) comes from the kit as an
 abstract with a typical timing view and no layout. Its cell in the GDS is

@@ -1122,6 +1122,51 @@ the figure.
      - -
      - -
      - FAIL, as view-check-15
+   * - ``route-slc-8``, ``route-sch-8``
+     - partitions
+     - make signoff on a clean clone of 22a2f93: a BUFx16f at each clock pin after the tree
+     - +21.4 / +16.7 (ECO's reading)
+     - -
+     - +2.1 / +6.1 (ECO's reading)
+     - 0
+     - 0 (router)
+     - clock pin lump 2.34 fF (18.0 without); revision B respins did not converge (SCH 4 misses after 9 attempts); stopped, buffer taken out
+   * - ``route-slc-9``, ``route-sch-9``
+     - partitions
+     - make signoff on a clean clone of d2d1b7e: both partitions from the RTL
+     - +14.9 / +18.2 (ECO's reading)
+     - -
+     - +2.5 / +7.5 (ECO's reading)
+     - 0
+     - 0 (router)
+     - same 6_final.v as the trial of 67acbbb; hold cells 1.9% (slice), 7.9% (SCH) as route-slc-5 and route-sch-5; views with capacitance ranges
+   * - ``try2-slc``, ``try2-sch``, ``try2-slc-b``, ``try2-sch-b``
+     - partitions
+     - sign-off of route-slc-9, route-sch-9 and their revision B respins in that make signoff
+     - +8.2 / +17.6 / +9.4 / +17.4
+     - -
+     - +4.0 / +4.5 / +5.0 / +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS at all four; respins converged in 3 and 5 attempts
+   * - ``route-top-17``
+     - ``rsv_top``
+     - the top in that make signoff, on views with capacitance ranges
+     - +10.8 (ECO's reading)
+     - -
+     - -28.9 (ECO's reading, u_sch/wr_credit)
+     - 0
+     - stopped (DRT-1231 in the ECO's detailed routing)
+     - 646 ECO delay cells planned, 26 on paths from a partition; 4 wr_credit hold misses with no delay cell that keeps 20 ps of setup; 7 pad stages off; no final database
+   * - ``view-check-17``
+     - all
+     - view check outside make signoff on route-top-17's routed database before its hold cells
+     - +24.2 (SCH pins, view minus flat)
+     - -
+     - +18.4 (SCH pins, SS)
+     - -
+     - -
+     - FAIL; engine ports and slice scan_in pins failed as well, not traced
 
 Records
 -------
@@ -1197,6 +1242,9 @@ Records
   and why it still fails (``route-top-15``).
 - ``release_1_1_attempt.rst``: ``make signoff`` on a clean clone toward
   release 1.1, and its verdicts.
+- ``view_capacitance.rst``: the view check's pin slack without CRPR, the
+  views' capacitance ranges, the clock pin buffer taken out again, and
+  ``make signoff`` on a clean clone of ``d2d1b7e``.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
