@@ -104,7 +104,9 @@ flat timing (``scripts/view_check/README.rst``). It reads pin slack with
 CRPR off in both readings. It does not pass yet: on the last run's top,
 read before its ECO's hold cells, SCH's ``wr_credit[0]`` read 24.2 ps
 better for setup through the view than flat and ``wr_data[141]`` 18.4 ps
-better for hold (``runs/view_capacitance.rst``). Until the check passes,
+better for hold (``runs/view_capacitance.rst``), both on paths to or from
+a port of the top whose budgets the two readings count from different
+registers. Until the check passes,
 the chip should time the engine flat with the netlists and SPEF of all
 three levels; the views' figures are not bounds.
 

@@ -211,7 +211,49 @@ the reading without CRPR did not make the views bound flat timing: SCH's
 ``wr_credit[0]`` reads 24 ps better for setup through the view, and its
 ``wr_data[141]`` 18 ps better for hold, while the same ranges make SCH's
 ``wr_credit`` hold 10 to 25 ps worse through the view than the ECO could
-mend. Neither direction was traced to its path.
+mend.
+
+Three of the worst pins were then traced with ``report_checks -through``
+in both readings at SS (CRPR off, the sessions' own scripts). All three
+worst paths run to or from a port of the top, and the port budgets count
+from different registers in the two readings. The SDC takes as
+``-reference_pin`` the register nearest the mean clock arrival among the
+registers it sees. Through the views that is a top register
+(``gen_port[2].u_return.landed_data[145]``, clock at 681.3 ps); flat it is
+a register inside a slice (``u_slc2/...small_sig_q[8]``, 715.6 ps), since
+flat timing sees the partitions' registers too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin, check
+     - Path
+     - Port delay's reference, view / flat
+     - Slack, view / flat
+   * - ``u_sch/wr_credit[0]``, setup
+     - input port ``wr_credit[0]`` into SCH
+     - input delay ends at 1294.3 / 1328.6 ps
+     - 54.08 / 29.84 ps
+   * - ``u_sch/wr_data[141]``, hold
+     - SCH out to output port ``wr_data[141]``
+     - output delay at 604.7 / 632.3 ps
+     - 143.71 / 125.32 ps
+   * - ``u_slc0/scan_in[1]``, hold
+     - input port ``scan_in[1]`` into the slice
+     - input delay ends at 596.7 / 624.3 ps
+     - 78.57 / 116.95 ps
+
+The partition pins' worst readings above are therefore of port paths
+whose budgets count from different clocks, not of the views' arcs; the
+same difference of 28 to 34 ps lies under the engine ports' figures, with
+the reference arrival that the engine reading adds taken from flat's
+slice register. The capture side of ``wr_credit[0]`` shows the range at
+work: SCH's clock pin is reached 6.6 ps earlier through the view
+(377.4 ps against 384.0 ps after the edge), since the last BUFx4 drives
+1.67 fF there against 7.19 fF flat. The check must compare port paths
+with one reference in both readings (for instance, flat taking the
+register that the view reading takes) before its figures say anything
+about the views; that was not done in this session.
 
 What was not run
 ----------------
@@ -229,9 +271,10 @@ Next
 1. Make the top ECO's detailed routing survive DRT-1231, as ``signoff
    help closing`` describes: destroy the wires of the nets whose pins have no access
    point and route again.
-2. Trace the partition pins that still read better through a view
-   (``wr_credit[0]`` setup, ``wr_data[141]`` hold) to their paths, and the
-   engine ports and ``scan_in`` pins above on a final database.
+2. Give both readings of the view check one reference register for the
+   port budgets, then read the partition pins and the engine ports again
+   on a final database; trace the slice ``scan_in`` pins that read no
+   arrival in the functional mode.
 3. Narrow the early capacitance: the near capacitance is a bound for any
    driver, and leaves the top's last BUFx4 into a slice's clock pin about
    16 ps early (an estimate from ``route-top-16``'s stage delays and the
