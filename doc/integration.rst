@@ -13,7 +13,7 @@ The figures come from the final runs of each level (the slice from
 ``route-slc-5``, SCH from ``route-sch-5``, the top from ``route-top-14``)
 and their sign-off runs, all of which read SIGNOFF PASS in both revisions
 in one ``make signoff`` on a clean clone of commit ``4b44218``
-(``runs/clean_signoff_4b44218.rst``). Flat timing across the hierarchy, a
+(run record *make signoff from a clean clone of 4b44218*). Flat timing across the hierarchy, a
 check of the project's own, passes in that run in both modes at both
 corners (setup +6.5 ps at SS, hold +3.7 ps at FF).
 
@@ -100,11 +100,11 @@ Which file serves which check:
 The project's view check compares every partition pin and every engine port
 through the views against flat timing of all three levels, at SS and FF in
 both modes, and fails when a view reads any pin more than 1 ps better than
-flat timing (``scripts/view_check/README.rst``). It reads pin slack with
+flat timing (*Boundary timing of the views against flat timing*). It reads pin slack with
 CRPR off in both readings. It does not pass yet: on the last run's top,
 read before its ECO's hold cells, SCH's ``wr_credit[0]`` read 24.2 ps
 better for setup through the view than flat and ``wr_data[141]`` 18.4 ps
-better for hold (``runs/view_capacitance.rst``), both on paths to or from
+better for hold (run record *Views with pin capacitance ranges*), both on paths to or from
 a port of the top whose budgets the two readings count from different
 registers. Until the check passes,
 the chip should time the engine flat with the netlists and SPEF of all
@@ -263,7 +263,7 @@ The top's tree is a spine with taps, built from the floorplan, with each
 partition's pin padded so that its own mean insertion delay lands on the
 top's mean (the specification, section Top clock tree). After routing, the
 taps of three slices lost pad stages again (``route-top-12``,
-``runs/top_route_11.rst``), and flat timing reads every partition's mean
+run record *Top timing ECO on the routed database*), and flat timing reads every partition's mean
 register arrival within 17 ps of the top's at FF and SS.
 The top's Liberty view carries the tree's
 insertion delay as the model's clock latency, so chip timing with that view
@@ -293,10 +293,13 @@ after it that samples it high, the engine behaves as follows:
    * - Edge
      - Behaviour
    * - ``A``
-     - A transfer that completes at this edge may be lost.
+     - Inputs follow the port rules. A transfer that completes at this edge
+       may be lost.
    * - ``A`` on
      - ``cmd_ready``, ``rsp_valid``, ``l2_n_req_valid``, ``l2_n_ret_credit``
-       and ``wr_valid`` are low until after ``E``. Inputs are ignored.
+       and ``wr_valid`` are low until after ``E``.
+   * - ``A + 1`` to ``E``
+     - Inputs are ignored.
    * - ``E + 1`` on
      - ``wr_credit`` pulses are counted, and a command is taken or held.
    * - by ``E + 8``

@@ -6,7 +6,7 @@ surface. It is set up and started by packets on the command port, reads the
 source through four L2-slice ports and writes the result through one credited
 write port. This document gives everything that can be seen at those ports,
 fully enough to build a checker from. Internal structure is in the
-specification (``doc/spec.rst``).
+specification (*Chirchiq-RSV specification*).
 
 Every port is synchronous to ``clk``. A transfer on a valid/ready port happens
 at a rising edge where both are high. A pulse on a credit wire counts once for
@@ -169,9 +169,13 @@ at the edge where a job's last write leaves may be answered before or after
 that job.
 
 The answer to a packet is formed at the edge where the packet is taken, so a
-``READ`` returns the register's value at that edge, and ``STATUS`` shows the
-jobs as they are then. The answer enters the response queue one cycle later.
-For a packet taken at edge ``t``, the response can therefore be taken at edge
+``READ`` returns the value that the register held before that edge, and
+``STATUS`` shows the jobs as they were before that edge. For example, a
+``STATUS`` read taken at the edge after an idle engine accepts a ``RESOLVE``
+shows bit 1 (queued) and not bit 0. The answer enters the response queue one
+cycle later, except that an answer to a packet taken after a job's last write
+stays behind that job's response while that response waits (see below). For a
+packet taken at edge ``t``, the response can therefore be taken at edge
 ``t + 2`` at the earliest.
 
 The decoder holds at most two unsent responses, counting an answer that has
@@ -263,6 +267,8 @@ row, ``WCOL`` tiles to a row. ``TH`` is the tile height::
     linear:  dst(x, y) = DST_BASE * 256 + (y * W + x) * B
     tiled:   dst(x, y) = DST_BASE * 256 + ((y / TH) * WCOL + x / 32) * 4096 + off(x % 32, y % TH)
 
+Source and destination addresses are taken modulo 2^40.
+
 The offset inside a tile is a bit interleave of ``x`` and ``y``. Each row of
 the table gives the offset's bits 11 down to 2 (``B = 4``) or 11 down to 3
 (``B = 8``). The lower bits are 0.
@@ -330,6 +336,9 @@ address is written. Two jobs never overlap at the write port: every write of
 a job comes after every write of the job before it, and no read of a job is
 issued before the job before it has ended.
 
+A job's source and destination must not overlap. If they do, the written data
+is undefined.
+
 L2 ports
 --------
 
@@ -391,11 +400,14 @@ Reset
 edge that samples it low and ``E`` the first edge after ``A`` that samples it
 high.
 
-- A transfer that completes at edge ``A`` (a command, a response, a request, a
-  return beat, a credit pulse or a write) may be lost.
+- At edge ``A`` the inputs must still follow the port rules (a return beat at
+  ``A`` needs a credit, for example). A transfer that completes at edge ``A``
+  (a command, a response, a request, a return beat, a credit pulse or a
+  write) may be lost.
 - From edge ``A`` on, ``cmd_ready``, ``rsp_valid``, ``l2_n_req_valid``,
   ``l2_n_ret_credit`` and ``wr_valid`` are low until after edge ``E``.
-  Commands, returns, credits and responses presented in that time are ignored.
+  Commands, returns, credits and responses presented at edges ``A + 1`` to
+  ``E`` are ignored.
 - Every register, job, credit, queued response and outstanding read is
   dropped. The L2 and the fabric share this reset, so neither keeps a credit
   or a beat across it.

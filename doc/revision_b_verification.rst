@@ -306,7 +306,7 @@ Both partitions were respun on their revision A databases (``respin-slc-7``
 and ``respin-sch-4``) and run through sign-off with every check, the
 ``[frozen]`` comparison with revision A, equivalence with the resynthesized
 patched RTL, gate-level simulation, timing, power, IR drop, DRC and LVS
-among them (``runs/respin_revision_b.rst``). Both read SIGNOFF PASS in the
+among them (run record *Revision B respin of the slice and SCH*). Both read SIGNOFF PASS in the
 runs that recorded their figures (``signoff-slc-b-2``, ``signoff-sch-b-2``).
 The scan shift passes through revision B's chains of both, and the XOR of
 every layer through M1 against revision A is empty.
@@ -316,7 +316,7 @@ Not run
 
 The top's revision B was run through sign-off on ``route-top-7``
 (``signoff-top-b-2``) and on ``route-top-10`` (``signoff-top-b-3``,
-``runs/respin_revision_b.rst``). The second read SIGNOFF OPEN: the frozen
+run record *Revision B respin of the slice and SCH*). The second read SIGNOFF OPEN: the frozen
 comparison with revision A and the levels check pass, and the misses of
 revision A's top stay open (setup -0.1 ps, hold -9.3 ps on the landed bits
 into the slices, slew on 13 scan-enable pins). Its flat timing and its

@@ -17,7 +17,7 @@ and is built as two hardened partitions inside a top level:
   interface with its return crossbar, the write mux and the reset
   distribution.
 
-What the ports do is specified in ``doc/interface.rst``. This document covers
+What the ports do is specified in *Chirchiq-RSV interface specification*. This document covers
 the units, the interfaces between the levels, the floorplan and the clocking.
 
 Data flow
@@ -31,7 +31,7 @@ SCH walks the job's regions in row order. For each region it first sends a
 region descriptor to the four slices, then issues the region's source reads,
 up to one per L2 port per cycle, through the top's request stage. Each read
 carries a tag that names the destination slice, the bank word, the part and
-the region number (``doc/interface.rst``, L2 ports).
+the region number (*Chirchiq-RSV interface specification*, L2 ports).
 
 The top lands each return beat in flops at the west edge, looks up the slice
 in its tag, and sends the beat with a per-slice valid to all four slices. Each
@@ -433,7 +433,8 @@ With four slices the design places 198,227 cells, against the estimate
 of about 113,000 and the 143,499 of the first synthesis. The figures come
 from the final databases of ``route-slc-5``, ``route-sch-5`` and
 ``route-top-14``, as ``make targets`` counted them in the clean
-``make signoff`` that ``runs/clean_signoff_4b44218.rst`` records. The top's clock class holds the
+``make signoff`` of 4b44218 (run record *make signoff from a clean clone of
+4b44218*). The top's clock class holds the
 region roots, the spine, its pads and the leaf pads, and its repair class
 the corridor repeaters on the wires to the partitions (the scan inputs'
 among them, at BUFx12f SLVT since ``route-top-14``). SCH keeps more hold
@@ -442,7 +443,7 @@ buffers than the slice, because its 1,015 inputs have a minimum delay of
 paths (about 25 ps at FF). The top's hold cells include the 237 delay
 cells of its ECO stage, 170 of them on paths out of a partition, which
 allow for the gap between the partitions' views and flat timing
-(``runs/top_route_13.rst``).
+(run record *Flat timing's cause at the partition edges*).
 
 RTL freeze and die outline
 --------------------------
@@ -452,7 +453,7 @@ frozen as of commit ``283d9cb``. The first full pass called for the last
 changes: registered arrays as packed vectors so that the RTL comparison pairs
 registers by name, selects and assertion guards that Icarus reads, the
 credit spend masked until the candidate table has been reset, and SCH's two
-port paths (``runs/sch_fixes_after_signoff.rst``). A later change to these
+port paths (run record *SCH fixes after its first sign-off run*). A later change to these
 files needs a reason from a report, a review finding or a failing test, and
 goes into ``runs/`` with it.
 
@@ -462,7 +463,7 @@ pins through the decoder into the response queue, by 27 ps after the clock
 tree of ``cts-top-1`` and by 36 to 58 ps in ``route-top-2``. The decoder now
 registers a packet's answer in a one-entry stage and queues it one cycle
 later, so the opcode decode no longer reaches the response queue or the
-active job's clock gate (``runs/top_decoder_stage.rst``). After the clock
+active job's clock gate (run record *Response stage in the command decoder*). After the clock
 tree of ``cts-top-3`` no decoder path missed setup. The interface
 specification gives the new response timing. The same rule as for the
 partitions applies to later changes.
@@ -470,7 +471,7 @@ partitions applies to later changes.
 One change has been made under that rule since. Three reset copies in
 ``rsv_top_reset`` had no keep attribute, so synthesis merged them into other
 copies, and sign-off's RTL comparison then started the RTL's separate flops
-and the netlist's one flop in different states (``runs/top_rtl_comparison.rst``).
+and the netlist's one flop in different states (run record *Top's RTL comparison and the merged reset flops*).
 They now carry ``(* keep *)``, which changes no function.
 
 The outline follows from the partitions' outlines and the channels:

@@ -251,13 +251,23 @@ Edges are numbered from the event in the first column.
      - ``w + 1``
      - ``job_done`` loaded
    * - ``job_start`` sampled at edge ``s``
-     - ``s + 10``
+     - ``s + 11``
      - first read transfer, with ``req_ready`` high
 
 A slice announces a slot when it reserves it, before the data arrives, and
 its last word is written at ``t + 6``. The first row of the table is
 therefore a minimum that the slice relies on, and an earlier pick would copy
 the sector out before it is complete.
+
+The last row holds for every job, whether it was queued or started on an
+idle engine. After edge ``s`` the job takes one edge in each of the
+configuration capture, the walker's three set-up cycles, the bounds and count
+stages, the admission hand-off register, the read generator's load and
+generate stages and the request queue write, and the read is transferred at
+the next edge. SCH samples ``job_start`` one edge after the job becomes
+active in the top, and the top's request stage adds one edge before the
+pins. With every ready high, the first read is therefore taken at the pins
+13 edges after the edge at which the job becomes active.
 
 The pick-to-pin count of 5 is made of the slice's two cycles, the top's write
 mux register and SCH's two registers. It is fixed as long as those latencies

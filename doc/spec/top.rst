@@ -95,8 +95,9 @@ edge that takes it:
 
 - ``WRITE`` to registers 0 to 5 loads the shadow register. ``WRITE`` to
   ``STATUS`` is ignored and gets no response.
-- ``READ``, every error and a rejected ``RESOLVE`` push their response into
-  the response queue, so ``rsp_valid`` can be high from the next cycle.
+- ``READ``, every error and a rejected ``RESOLVE`` load their answer into
+  the response stage, from which it enters the response queue (see Response
+  queue below).
 - An accepted ``RESOLVE`` loads the queued job place from the shadow
   registers and the packet's tag. A ``WRITE`` taken at the edge before is
   already in the shadow registers and is checked and copied.
@@ -131,26 +132,47 @@ that samples ``job_done``.
      - a ``RESOLVE`` offered in the cycle before can be taken, because one
        job place is free again
 
-If the response queue is full at ``u``, the count of sectors is kept in the
-job place and the job stays active (``STATUS`` bit 0) until an entry frees.
-The next job therefore never starts before the previous response is queued.
+If the response has no room at ``u`` (see Response queue), the count of
+sectors is held in a register of its own and the job stays active
+(``STATUS`` bit 0) until the response enters the queue. The next job
+therefore never starts before the previous response is queued.
 
 Response queue
 ~~~~~~~~~~~~~~
 
 The queue has two entries of 64 bits, and ``rsp_data`` comes from the head
-flop. Up to two responses can enter at one edge, the job's and a packet's.
-When both fit, the job's goes first. When only one fits, the packet's goes
-in, since the packet was taken on the promise of room, and the job's waits as
-described above. A waiting job response exists only while the queue is full,
-so the ready flops need only the queue count.
+flop. A packet's answer is registered in a 64-bit stage at the edge that
+takes the packet and normally enters the queue at the next edge. Up to two
+responses can enter at one edge, the job's and the staged answer, and the
+job's goes first.
+
+The job's response enters when the queue (after this edge's pop), the stage
+and a packet taken at this edge leave room for it. That is, the entries left
+in the queue, one for a full stage and one for a packet of any opcode taken
+at this edge must add up to at most one. Otherwise the job's response waits
+as described above. A staged answer never passes a waiting job response. At
+the edge that samples ``job_done`` the job's response is not waiting yet, so
+an answer already in the stage (from a packet taken at the edge of the job's
+last write) enters even when the job's response has no room.
+
+For example, with one job running and the queue empty, let the job's last
+write leave at edge ``W``, a ``READ`` be taken at ``W`` and another at
+``W + 1`` (the edge that samples ``job_done``), and ``rsp_ready`` be low at
+``W + 2``. At ``W + 1`` the answer of ``W`` enters and the job's response
+waits. At ``W + 2`` one entry is free, but the answer of ``W + 1`` stays in
+the stage behind the waiting job. At ``W + 3`` the head leaves, and the job's
+response and then the answer of ``W + 1`` enter.
+
+A job's response can therefore wait while the queue has a free entry, so the
+ready flop counts the queue, the stage and a waiting response.
 
 Command handshake
 ~~~~~~~~~~~~~~~~~
 
 ``cmd_ready`` comes straight from the flop ``ready_all_q``, which is high when
-``rst_n`` is high, the unit is out of reset, the response queue will hold
-fewer than two entries and at most one job place will be full. It samples
+``rst_n`` is high, the unit is out of reset, the queue, the stage and a
+waiting job response will hold fewer than two responses between them, and at
+most one job place will be full. It samples
 ``rst_n`` from the pin, so it is its own north copy of the first reset stage.
 The handshake never depends on the packet offered, which keeps every path
 from an input pin to an output pin out of the block.
