@@ -40,7 +40,7 @@ eco_inputs = flow/eco/extract.tcl flow/eco/route_eco.tcl \
 # views.tcl runs after a partition's flow and only for its views
 flow_inputs = $(filter-out flow/common/views.tcl,$(wildcard flow/common/*.tcl)) flow/$(1)/* constraints/$(1).sdc
 
-.PHONY: all synth place top views signoff signoff-all signoff-checks targets targets-bad-inputs ir-sum scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan strip-report ci FORCE
+.PHONY: all synth place top views signoff signoff-all signoff-checks targets targets-bad-inputs ir-sum scan scan-bad-input fourstate fourstate-bad-input flat-timing flat-timing-bad-input early check-floorplan check-floorplan-bad-input strip-report ci FORCE
 .SECONDARY:
 all: place
 
@@ -172,6 +172,8 @@ check-floorplan-%: $$(placed_target)-%
 	LEVEL=$* DATABASE=$(call results,$*)/$(PLACED).odb CONFIG=flow/$*/config.mk \
 	  openroad -no_init -no_splash -exit -log $(call flow_dir,$*)/check_floorplan.log scripts/check_floorplan.tcl
 check-floorplan: $(addprefix check-floorplan-,$(LEVELS))
+check-floorplan-bad-input: $$(placed_target)-rsv_sch
+	PLACED=$(PLACED) bash tests/floorplan/run_bad_input.sh
 
 # the same for the placed top, and its west strip and slice pin report
 check-floorplan-rsv_top: $(placed_target)-rsv_top
@@ -192,7 +194,7 @@ early-placed-%: $$(placed_target)-%
 	signoff run signoff/$*.toml --early $(call results,$*)/$(PLACED).odb
 early-synth-%: synth-%
 	signoff run signoff/$*.toml --early $(call results,$*)/1_2_yosys.v
-early: early-placed-rsv_slc early-synth-rsv_sch early-synth-rsv_top
+early: early-placed-rsv_slc early-placed-rsv_sch early-synth-rsv_top
 
 # make signoff rebuilds both revisions of every level and judges them, in
 # phases, so that no two flows ever work in one level's folder at once:
@@ -226,7 +228,7 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: a phase failed, see above"; fi; \
 	exit $$status
 signoff-all: check-floorplan $(addprefix signoff-,$(LEVELS)) signoff-checks
-signoff-checks: targets scan fourstate flat-timing view-check \
+signoff-checks: targets scan fourstate flat-timing view-check check-floorplan-bad-input \
   targets-bad-inputs scan-bad-input fourstate-bad-input flat-timing-bad-input view-check-bad-input
 
 # the targets that sign-off does not measure, on each level's final database

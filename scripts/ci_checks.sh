@@ -107,10 +107,10 @@ verdict flow-rsv_sch $?
 wait $slice_flow
 verdict flow-rsv_slc $?
 
-# early sign-off: the slice on its placed database, the others on their netlists
+# early sign-off: the partitions on their placed databases, the top on its netlist
 make early-placed-rsv_slc > "$log/early-rsv_slc.log" 2>&1
 verdict early-rsv_slc $?
-make early-synth-rsv_sch > "$log/early-rsv_sch.log" 2>&1
+make early-placed-rsv_sch > "$log/early-rsv_sch.log" 2>&1
 verdict early-rsv_sch $?
 make early-synth-rsv_top > "$log/early-rsv_top.log" 2>&1
 verdict early-rsv_top $?
@@ -119,9 +119,13 @@ verdict early-rsv_top $?
 sta -no_init -exit tests/view_check/crpr_vertex_slack.tcl > "$log/crpr-vertex-slack.log" 2>&1
 verdict crpr-vertex-slack $?
 
-# the project's own floorplan and scan check
+# the project's own floorplan and scan check, and SCH's broken copies
 make check-floorplan-rsv_slc > "$log/check-floorplan-rsv_slc.log" 2>&1
 verdict check-floorplan-rsv_slc $?
+make check-floorplan-rsv_sch > "$log/check-floorplan-rsv_sch.log" 2>&1
+verdict check-floorplan-rsv_sch $?
+make check-floorplan-bad-input > "$log/check-floorplan-bad-input.log" 2>&1
+verdict check-floorplan-bad-input $?
 
 echo "open: $open"
 echo "$passed passed, $failed failed"

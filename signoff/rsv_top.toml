@@ -139,5 +139,5 @@ reason = "bits 63 to 32 and 127 to 96 of a command packet are reserved and not r
 # constant and no clock, and the top sees them as unclocked sources.
 [[crossing]]
 scheme = "static"
-from = ["u_sch.wr_strb", "u_sch.rgn_count"]
+from = ["u_sch.wr_strb", "u_sch.rgn_count[0]", "u_sch.rgn_count[6]", "u_sch.rgn_count[12]", "u_sch.rgn_count[18]"]
 reason = "SCH ties wr_strb to all ones and bits 0, 6, 12 and 18 of rgn_count to zero (a slice's sector count is even), so they never change"
