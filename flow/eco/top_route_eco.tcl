@@ -321,7 +321,14 @@ proc ::rsv_eco::fix_hold {plan} {
     if {$master eq "NULL"} {
       utl::error FLW 1023 "no master $cell"
     }
-    delay_cell [iterm_of $pin] $master $index
+    # a pin behind a fixed driver (SCH's wr_credit pins) takes its cell
+    # ahead of that driver
+    set iterm [iterm_of $pin]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getFirstOutput] ne "NULL"} {
+      set iterm [[[$net getFirstOutput] getInst] findITerm A]
+    }
+    delay_cell $iterm $master $index
     incr index
   }
   utl::info FLW 1025 "hold: $index delay cells placed"
@@ -518,7 +525,35 @@ proc ::rsv_eco::reroute {} {
   }
   utl::info FLW 1030 "top ECO: [llength $added] cells added or resized, [llength $names] nets to route again"
   global_route -end_incremental -verbose
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_top_eco_drc.rpt -verbose 1 -droute_end_iter 64
+
+  # The router can stop on a pin that has no access point (DRT-1231), on a
+  # net that the ECO did not touch. The wires of every net on that cell are
+  # taken out as well, and routing starts again.
+  set attempt 1
+  while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_top_eco_drc.rpt -verbose 1 \
+      -droute_end_iter 64} message]} {
+    set cells [regexp -all -inline {No access point for (\S+)/[^/\s]+} $message]
+    if {![string match *DRT-1231* $message] || ![llength $cells] || $attempt >= 3} {
+      error $message
+    }
+    set nets {}
+    foreach {- name} $cells {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "top ECO: DRT-1231 names $name, which the database does not hold: $message"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend nets [$net getName]
+        }
+      }
+    }
+    incr attempt
+    utl::warn FLW 1065 "top ECO: DRT-1231 on [llength $cells] cells, wires of [llength $nets] nets\
+      taken out ([lrange $nets 0 9]), detailed routing attempt $attempt"
+  }
   if {![design_is_routed]} {
     utl::error FLW 1031 "top ECO: unrouted nets after detailed routing"
   }

@@ -22,5 +22,46 @@ dict for {region buffer} $regions {
 # Wires to and from the partitions' pins along the corridors
 rsv_top_feed_partition_nets [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] [expr {50 * $::rsv_top(dbu)}] \
   [expr {60 * $::rsv_top(dbu)}]
+# SCH's wr_credit inputs come straight from the ports. Their nets run about
+# 9.5 fF inside SCH with a near capacitance of 1.3 fF, so a small driver at
+# the pin reads a hold and a setup window that no delay cell fits (four
+# misses at FF in route-top-17). A BUFx12f next to each pin drives it, and
+# hold and setup repair work ahead of that buffer, whose output net they may
+# not touch.
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set sch [$block findInst u_sch]
+set drivers 0
+foreach iterm [$sch getITerms] {
+  if {![string match {wr_credit\[*\]} [[$iterm getMTerm] getName]]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  set index [string trim [string range [[$iterm getMTerm] getName] 9 end] {[]}]
+  set buffer [odb::dbInst_create $block $master credit_pin_driver_$index]
+  set output [odb::dbNet_create $block credit_pin_net_$index]
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm Y] connect $output
+  [$buffer findITerm A] connect $net
+  # just outside SCH's edge at the pin, for legalization to settle
+  set box [$iterm getBBox]
+  set outline [$sch getBBox]
+  set gap [expr {2 * $::rsv_top(dbu)}]
+  if {[$box xMax] >= [$outline xMax]} {
+    set x [expr {[$outline xMax] + $gap}]
+  } else {
+    set x [expr {[$outline xMin] - $gap - [$master getWidth]}]
+  }
+  $buffer setLocation $x [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $output setDoNotTouch 1
+  incr drivers
+}
+if {$drivers != 8} {
+  utl::error FLW 1063 "credit pin drivers: $drivers placed, SCH has 8 wr_credit pins"
+}
+global_connect
+utl::info FLW 1064 "credit pin drivers: $drivers BUFx12f at SCH's wr_credit pins"
+
 estimate_parasitics -placement
 source $::env(FLOW_SCRIPTS)/common/check_placed.tcl
