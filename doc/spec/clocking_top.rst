@@ -114,3 +114,11 @@ another partition's pin, longer than 60 um, get ``BUFx6f`` repeaters every
 50 um along the corridors after global placement, so that no such wire
 crosses the slice column unbuffered. The scan ports' wires to the
 partitions are among them.
+
+SCH's ``wr_credit`` pins are each driven by a ``BUFx12f`` placed just east
+of SCH, whose cell and output net the flow's repair steps leave alone.
+Inside SCH these nets load up to 9.5 fF, of which a driver can see as
+little as 1.3 fF, and the view gives early timing the smaller and late
+timing the larger. Behind a small driver that range took more from the
+window between hold and setup than a delay cell could fit, so delay cells
+for these pins go ahead of the ``BUFx12f``.

@@ -33,6 +33,17 @@ read_sdc $::env(RSV_SDC)
 set_propagated_clock [all_clocks]
 unset ::env(SIGNOFF_MODE)
 
+# The flow's repair steps leave SCH's credit pin drivers and their output
+# nets alone. The ECO puts delay cells for those pins ahead of the drivers,
+# and its setup swaps may take a driver to SLVT, which odb refuses on a
+# cell marked do not touch.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match credit_pin_driver_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
 source [file join [file dirname [info script]] route_eco.tcl]
 
 namespace eval ::rsv_eco {
@@ -321,12 +332,12 @@ proc ::rsv_eco::fix_hold {plan} {
     if {$master eq "NULL"} {
       utl::error FLW 1023 "no master $cell"
     }
-    # a pin behind a fixed driver (SCH's wr_credit pins) takes its cell
-    # ahead of that driver
+    # SCH's wr_credit pins take their cells ahead of their drivers
     set iterm [iterm_of $pin]
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getFirstOutput] ne "NULL"} {
-      set iterm [[[$net getFirstOutput] getInst] findITerm A]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver ne "NULL" && [string match credit_pin_driver_* [[$driver getInst] getName]]} {
+      set iterm [[$driver getInst] findITerm A]
     }
     delay_cell $iterm $master $index
     incr index

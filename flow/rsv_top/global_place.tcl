@@ -31,6 +31,7 @@ rsv_top_feed_partition_nets [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] [expr 
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set sch [$block findInst u_sch]
 set drivers 0
+set fixed {}
 foreach iterm [$sch getITerms] {
   if {![string match {wr_credit\[*\]} [[$iterm getMTerm] getName]]} continue
   set net [$iterm getNet]
@@ -53,14 +54,18 @@ foreach iterm [$sch getITerms] {
   }
   $buffer setLocation $x [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
-  $output setDoNotTouch 1
+  lappend fixed $buffer $output
   incr drivers
 }
 if {$drivers != 8} {
   utl::error FLW 1063 "credit pin drivers: $drivers placed, SCH has 8 wr_credit pins"
 }
+
+# global_connect skips a cell that is already marked do not touch
 global_connect
+foreach object $fixed {
+  $object setDoNotTouch 1
+}
 utl::info FLW 1064 "credit pin drivers: $drivers BUFx12f at SCH's wr_credit pins"
 
 estimate_parasitics -placement
