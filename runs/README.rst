@@ -1167,6 +1167,24 @@ the figure.
      - -
      - -
      - FAIL; engine ports and slice scan_in pins failed as well, not traced
+   * - ``route-slc-10``, ``route-sch-10``
+     - partitions
+     - make signoff of 547aad5 on a new machine, sign-off in both revisions
+     - +8.2 / +17.6 / +9.4 / +17.4
+     - -
+     - +4.0 / +4.5 / +5.0 / +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS at all four, figures as in try2-*; respins converged (SCH 14, 8, 3, 1, 0; slice 16, 5, 0)
+   * - ``route-top-18``
+     - ``rsv_top``
+     - the top in that make signoff, with BUFx12f drivers at SCH's wr_credit pins; sign-off in both revisions
+     - -11.1 / -9.1 (revision B), scan_in[28] to u_slc3/scan_in[1]
+     - -18.2 / -15.6
+     - +3.2 (wr_credit[3])
+     - 0
+     - 0 (ECO routed at the first attempt)
+     - SIGNOFF FAIL in both revisions (slack, port skew 57.7 ps); crossings pass; 99 ECO delay cells, 5 pad stages off (slc2 2, slc3 3)
 
 Records
 -------
@@ -1245,6 +1263,10 @@ Records
 - ``view_capacitance.rst``: the view check's pin slack without CRPR, the
   views' capacitance ranges, the clock pin buffer taken out again, and
   ``make signoff`` on a clean clone of ``d2d1b7e``.
+- ``credit_drivers_547aad5.rst``: fixed drivers at SCH's ``wr_credit``
+  pins, the narrowed crossing entry, SCH's new CI steps and ``make
+  signoff`` of ``547aad5`` (``route-top-18``), whose top fails on the
+  slice taps that its ECO shortened.
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
