@@ -1271,6 +1271,6 @@ Records
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-16``, the flow's own
+``rsv_top_routed.png`` (the top's from ``route-top-18``, the flow's own
 picture of the final routing).
 ``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-16``.
