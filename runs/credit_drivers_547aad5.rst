@@ -104,6 +104,36 @@ counts flat from a slice register
 a top register. Targets passed at all three levels, and scan shift
 through the top's 52 chains and the four-state run passed.
 
+The view check (revision A) still fails. Through the views against flat,
+the worst pins are::
+
+    func/SS   rsv_sch        hold     1031    16      +7.29     33.22     25.93  u_sch/wr_credit[2]
+    func/FF   rsv_sch        setup    1031    36      +7.44    546.66    539.22  u_sch/req_valid[1]
+    func/FF   rsv_slc        setup    5552    40      +4.87    684.85    679.98  u_slc1/rgn_seq[0]
+    shift/SS  rsv_sch        hold      146    16     +12.54     38.47     25.93  u_sch/wr_credit[2]
+
+SCH's pins read up to 7.3 ps too good in the functional mode, against
+24.2 ps on ``route-top-17``. In the shift mode the 20 ``wr_addr`` pins of
+SCH are timed through the views and unconstrained flat (40 FAIL lines),
+which was not traced. Revision B's view check fails the same way.
+
+The view check's bad-input test failed. It shortens a slice's
+clock-to-output arc and expects the check to fail on ``cand_valid`` for
+that reason, but the check already fails on the original views, so the
+test could not show it::
+
+    FAIL u_slc0/cand_valid: setup through the original view '-19.38' ps, failing through the short one 'not named'
+    original view: exit status 1 (VIEW CHECK FAIL)
+
+Revision B's flat timing passed (setup +2.7 ps at SS, hold +5.4 ps at FF).
+The bad-input tests of the floorplan check, targets, IR sum, scan, the
+four-state run, flat timing and the XOR passed, the hand-off views of
+both revisions were written, and the base-layer XOR of the two top-level
+GDS found all 19 layers equal. The first start of ``make signoff`` was
+stopped after the top's placed-design gate failed. The second, on the
+partitions' flows built just before in the same folder, ended with exit 2
+after 3 h 37 min.
+
 Crossings
 ---------
 
