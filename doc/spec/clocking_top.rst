@@ -72,6 +72,28 @@ have a minimum delay of 0 at the registers' mean, so the four landing gates
 come off their region's tree onto the spine and are padded to arrive 20 ps
 ahead of the mean. Their setup budget of 424 ps leaves far more than that.
 
+After routing
+~~~~~~~~~~~~~
+
+The top's ECO on the routed database (``flow/eco/top_route_eco.tcl``)
+reads the clock again on the routed extraction and changes it in two
+ways before it plans its hold cells, which then see both changes:
+
+- A partition tap that flat timing reads late, against the top's own
+  registers, loses pad stages. Flat timing and the views do not agree on a
+  slice's lateness, and sign-off reads the partitions through their views,
+  where each stage taken off brings the partition's capture clock forward
+  by the stage's delay. A tap therefore loses no more stages than the worst
+  setup slack into its partition's pins, read through the views at SS and
+  at FF, pays for with 10 ps kept.
+- A leaf whose earliest port register lies more than 36 ps before the
+  port registers' mean at SS or FF gets ``BUFx4`` stages in front of its
+  clock input (``clk_port_pad_*``), as many as bring it inside 36 ps
+  without taking its latest port register more than 36 ps after the mean.
+  The landing gates' lead of 20 ps is kept on the mean of the corners, and
+  a landing tree that is deeper than the others is early by more at SS
+  than at FF.
+
 Plan and budget
 ~~~~~~~~~~~~~~~
 

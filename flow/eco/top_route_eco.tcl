@@ -45,6 +45,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 source [file join [file dirname [info script]] route_eco.tcl]
+# top_clock_pin_arrival, top_clock_is_register and the clock plan's figures
+source $::env(TOP_FLOW_DIR)/clock_report.tcl
 
 namespace eval ::rsv_eco {
   variable block [ord::get_db_block]
@@ -62,8 +64,15 @@ namespace eval ::rsv_eco {
   variable setup_keep 20.0
   # slew over which a scan-enable load moves, against the 320 ps limit
   variable slew_limit 288.0
-  # pad stages taken off each late partition tap (measure_tap_pads)
+  # pad stages taken off each late partition tap (measure_tap_pads), and
+  # the setup slack at SS kept into the partition's pins when they come off
   variable tap_pads {}
+  variable tap_setup_keep 10.0
+  # Port registers are kept within this many ps of their mean arrival at
+  # each corner, against the specification's 47.15 ps (5% of the period);
+  # pad stages added in front of early leaves (plan_port_pads)
+  variable port_keep 36.0
+  variable port_pads {}
   # delay cells, fastest first
   variable delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   variable touched {}
@@ -140,12 +149,204 @@ proc ::rsv_eco::measure_tap_pads {} {
       incr available
     }
     set count [expr {min($available, max(0, round($late / $stage)))}]
-    utl::info FLW 1052 [format "taps: %s registers %.1f ps after the top's, %d of %d pad stages of %.1f ps come off" \
+    utl::info FLW 1052 [format "taps: %s registers %.1f ps after the top's, %d of %d pad stages of %.1f ps would come off" \
       $level $late $count $available $stage]
+    set count [setup_paid_stages $level $tap $count]
     if {$count} {
       lappend tap_pads $tap $count
     }
   }
+}
+
+# Each pad stage that comes off brings the partition's capture clock forward
+# by the stage's delay, and every path into the partition's pins loses that
+# much setup through the view, which is how sign-off reads the partition.
+# Flat timing reads the slice's registers late, the view does not, and the
+# two readings are not reconciled here: on route-top-18 three of u_slc3's
+# four stages came off on the flat reading, and sign-off then read
+# scan_in[28] into u_slc3/scan_in[1] at -11.1 ps of setup at SS. So a tap
+# loses no more stages than the worst setup slack into its partition, read
+# here through the views at each corner on the routed extraction, pays for
+# with `tap_setup_keep` to spare. Sign-off read that path 5.2 ps below the
+# ECO's own worst final setup (-5.9 ps) on the same database, so the keep
+# is 10 ps.
+proc ::rsv_eco::setup_paid_stages {instance tap count} {
+  variable tap_setup_keep
+  if {!$count} {
+    return 0
+  }
+  set pins {}
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  set paid $count
+  foreach corner {slow fast} {
+    set worst 1e30
+    foreach path_end [find_timing_paths -to $pins -path_delay max -corner $corner -group_path_count 1 \
+      -endpoint_path_count 1] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+    if {$worst >= 1e29} {
+      utl::error FLW 1053 "taps: no setup path into $instance at $corner"
+    }
+    set budget [expr {$worst - $tap_setup_keep}]
+    set stages 0
+    while {$stages < $paid} {
+      set name clk_pad_${tap}_$stages
+      set delay [expr {[top_clock_pin_arrival [sta::find_pin $name/Y] $corner] \
+        - [top_clock_pin_arrival [sta::find_pin $name/A] $corner]}]
+      if {$delay > $budget} break
+      set budget [expr {$budget - $delay}]
+      incr stages
+    }
+    utl::info FLW 1054 [format "taps: %s setup into its pins %.1f ps at %s, %d of %d stages paid with %.1f ps kept" \
+      $instance $worst $corner $stages $count $tap_setup_keep]
+    set paid $stages
+  }
+  return $paid
+}
+
+# Port registers early against the mean. The leaf balance at global routing
+# pads leaves against the 90th percentile of their group, on the mean of the
+# corners, and the landing gates arrive 20 ps ahead of the mean by plan. On
+# route-top-19 port 0's landing gate had 255.8 ps of tree below it at SS
+# against 160.1 ps at FF, and its registers read 27.8 ps early at SS and
+# 12.6 ps at FF at global routing. On route-top-18, from the same flow,
+# sign-off read gen_port[0].u_return.landed_data[12] 57.7 ps before the mean
+# at SS. So the
+# port registers are read here on the routed extraction, each corner against
+# the mean of the port registers (top_clock_port_registers, as the clock
+# report counts them), and a leaf whose earliest port register lies more
+# than `port_keep` before the mean at either corner gets BUFx4 stages in
+# front of its clock input, as many as bring it inside without taking its
+# latest port register past `port_keep` after the mean. The stages are timed
+# here as a longer wire into the leaf, so that the hold plan sees them.
+proc ::rsv_eco::plan_port_pads {} {
+  variable port_keep
+  variable port_pads
+  variable block
+  set leaves {}
+  dict for {name inst} [top_clock_port_registers] {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match TIE* [[[$driver getInst] getMaster] getName]]} continue
+    dict lappend leaves [[$driver getInst] getName] $name
+  }
+  if {![dict size $leaves]} {
+    utl::error FLW 1055 "port registers: none with a clock"
+  }
+  # a BUFx4 stage's delay at each corner, from the leaf pads of the tree
+  set stage {}
+  foreach corner {slow fast} {
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {![string match clk_leaf_pad_* [$inst getName]] || [llength $delays] >= 40} continue
+      lappend delays [expr {[top_clock_pin_arrival [sta::find_pin [$inst getName]/Y] $corner] \
+        - [top_clock_pin_arrival [sta::find_pin [$inst getName]/A] $corner]}]
+    }
+    if {![llength $delays]} {
+      utl::error FLW 1056 "port registers: no leaf pad stage to measure"
+    }
+    dict set stage $corner [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+  set offsets {}
+  foreach corner {slow fast} {
+    set arrivals {}
+    dict for {leaf names} $leaves {
+      foreach name $names {
+        dict set arrivals $name [top_clock_pin_arrival [sta::find_pin $name/CLK] $corner]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    dict for {name arrival} $arrivals {
+      dict set offsets $corner $name [expr {$arrival - $mean}]
+    }
+    set ranked [lsort -real [dict values [dict get $offsets $corner]]]
+    utl::info FLW 1057 [format "port registers at %s: %d, mean %.1f ps, from %+.1f to %+.1f ps, a stage %.1f ps" \
+      $corner [dict size $arrivals] $mean [lindex $ranked 0] [lindex $ranked end] [dict get $stage $corner]]
+  }
+  set port_pads {}
+  dict for {leaf names} $leaves {
+    set count 0
+    set room 1e30
+    foreach corner {slow fast} {
+      set early 1e30
+      set late -1e30
+      foreach name $names {
+        set offset [dict get $offsets $corner $name]
+        set early [expr {min($early, $offset)}]
+        set late [expr {max($late, $offset)}]
+      }
+      set step [dict get $stage $corner]
+      set count [expr {max($count, int(ceil((-$port_keep - $early) / $step)))}]
+      set room [expr {min($room, floor(($port_keep - $late) / $step))}]
+      dict set range $corner [list $early $late]
+    }
+    if {$count <= 0} continue
+    set fit [expr {int(min($count, $room))}]
+    utl::info FLW 1058 [format "port registers: leaf %s (%d of them), SS %+.1f to %+.1f ps, FF %+.1f to %+.1f ps: %d stages wanted, %d fit" \
+      $leaf [llength $names] {*}[dict get $range slow] {*}[dict get $range fast] $count $fit]
+    if {$fit <= 0} continue
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      utl::error FLW 1059 "port registers: leaf $leaf has no clock input"
+    }
+    set load [sta::find_pin "$leaf/[[$input getMTerm] getName]"]
+    set source_iterm [[$input getNet] getFirstOutput]
+    if {$source_iterm eq "NULL"} {
+      utl::error FLW 1059 "port registers: the clock input of leaf $leaf has no driver"
+    }
+    set source [sta::find_pin "[[$source_iterm getInst] getName]/[[$source_iterm getMTerm] getName]"]
+    foreach corner {slow fast} {
+      set wire [expr {[top_clock_pin_arrival $load $corner] - [top_clock_pin_arrival $source $corner]}]
+      set_assigned_delay -net -corner $corner -from $source -to $load [expr {$wire + $fit * [dict get $stage $corner]}]
+    }
+    lappend port_pads $leaf $fit
+  }
+  utl::info FLW 1066 "port registers: [expr {[llength $port_pads] / 2}] leaves take pad stages ($port_pads)"
+}
+
+# The planned stages, next to each leaf's clock input
+proc ::rsv_eco::insert_port_pads {} {
+  variable port_pads
+  variable block
+  variable db
+  variable touched
+  variable added
+  set master [$db findMaster BUFx4_ASAP7_75t_L]
+  foreach {leaf count} $port_pads {
+    set inst [$block findInst $leaf]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    lassign [centre $inst] x y
+    set stem "clk_port_pad_[regsub -all {[^A-Za-z0-9]+} $leaf _]"
+    set net [$input getNet]
+    lappend touched [$net getName]
+    for {set index 0} {$index < $count} {incr index} {
+      set buffer [odb::dbInst_create $block $master ${stem}_$index]
+      set output [odb::dbNet_create $block ${stem}_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      lappend touched [$output getName]
+      set net $output
+    }
+    $input disconnect
+    $input connect $net
+  }
+  utl::info FLW 1067 "port registers: [expr {[llength $port_pads] / 2}] leaves padded"
 }
 
 proc ::rsv_eco::slack {pin side corner} {
@@ -582,10 +783,12 @@ global_route -start_incremental
 ::rsv_eco::extract
 ::rsv_eco::measure_tap_pads
 ::rsv_eco::assume_tap_pads
+::rsv_eco::plan_port_pads
 set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
 ::rsv_eco::upsize_scan_feeds
 ::rsv_eco::fix_scan_enable_slew
 ::rsv_eco::remove_tap_pads
+::rsv_eco::insert_port_pads
 ::rsv_eco::fix_hold $::rsv_eco::hold_plan
 ::rsv_eco::reroute
 
