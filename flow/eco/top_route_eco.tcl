@@ -12,11 +12,14 @@
 #     is cut into groups at global placement, and the clock spine later
 #     places the landing gates and registers away from their group.
 #   - clock: the taps of the slices that the routed spine makes late lose
-#     pad stages (see tap_pads below), and the hold that this takes from
-#     the paths out of those slices is planned with the rest.
+#     pad stages (see tap_pads below), as many as the setup into the slice
+#     pays for, and leaves of early port registers gain pad stages (see
+#     plan_port_pads). The hold that this moves is planned with the rest.
 #   - routing: the new cells are legalized with every other cell locked, the
 #     wires of the changed nets are taken out, and the global and detailed
 #     routers route them again.
+#   - a second hold round on the rerouted wires, for the endpoints that the
+#     new wires left under 3 ps, routed the same way.
 # Timing is read from the flow's extraction of the routed wires, a corner at
 # a time, against the SDC read again once the tree is built, so that port
 # budgets count from the tree's mean arrival as in sign-off.
@@ -77,6 +80,11 @@ namespace eval ::rsv_eco {
   variable delay_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   variable touched {}
   variable added {}
+  # number of the next delay cell (hold_eco_N)
+  variable next_cell 0
+  # The second hold round, on the rerouted wires, takes endpoints under this
+  # hold slack at either corner
+  variable hold_target_second 3.0
 }
 
 proc ::rsv_eco::extract {} {
@@ -526,7 +534,8 @@ proc ::rsv_eco::remove_tap_pads {} {
 
 proc ::rsv_eco::fix_hold {plan} {
   variable db
-  set index 0
+  variable next_cell
+  set index $next_cell
   foreach item $plan {
     lassign $item pin cell
     set master [$db findMaster $cell]
@@ -543,7 +552,8 @@ proc ::rsv_eco::fix_hold {plan} {
     delay_cell $iterm $master $index
     incr index
   }
-  utl::info FLW 1025 "hold: $index delay cells placed"
+  utl::info FLW 1025 "hold: [expr {$index - $next_cell}] delay cells placed"
+  set next_cell $index
 }
 
 # Loads of the scan-enable tree near the slew limit: one farther than
@@ -792,8 +802,25 @@ set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
 ::rsv_eco::fix_hold $::rsv_eco::hold_plan
 ::rsv_eco::reroute
 
-# the result, on the new wires
+# A second hold round on the rerouted wires. Rerouting moves the wires of
+# nets that the plan did not time as changed: on route-top-19 the first
+# round left u_slc3/ret_data[3], which it had read at 8 ps or more, at
+# -0.69 ps (sign-off -0.25 ps), on a landed bit whose net to the four slices
+# was cut for a delay cell at another slice's pin. Endpoints under 3 ps now
+# get a cell of their own, and only their nets are routed again.
 ::rsv_eco::extract
+set ::rsv_eco::hold_target $::rsv_eco::hold_target_second
+set ::rsv_eco::touched {}
+set ::rsv_eco::added {}
+set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
+if {[llength $::rsv_eco::hold_plan]} {
+  global_route -start_incremental
+  ::rsv_eco::fix_hold $::rsv_eco::hold_plan
+  ::rsv_eco::reroute
+  ::rsv_eco::extract
+}
+
+# the result, on the new wires
 utl::info FLW 1035 "setup: [rsv_swap_setup 4.0 -corner slow] cells to SLVT"
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
