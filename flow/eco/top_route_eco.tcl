@@ -83,8 +83,13 @@ namespace eval ::rsv_eco {
   # number of the next delay cell (hold_eco_N)
   variable next_cell 0
   # The second hold round, on the rerouted wires, takes endpoints under this
-  # hold slack at either corner
+  # hold slack at either corner. At a partition's pin it places HB4xp67
+  # only: the views' hold requirement grows as the input slew sharpens, and
+  # on route-top-20 a BUFx2 at u_slc3/ret_data[228], behind an INVx4 that
+  # drives all four slices (42 ps of slew, 12 ps after the BUFx2), took the
+  # endpoint from +2.1 to -6.4 ps at FF.
   variable hold_target_second 3.0
+  variable partition_pins_slow 0
 }
 
 proc ::rsv_eco::extract {} {
@@ -423,6 +428,7 @@ proc ::rsv_eco::delay_cell {iterm master index} {
 proc ::rsv_eco::plan_hold {} {
   variable hold_target
   variable setup_keep
+  variable partition_pins_slow
   # find_timing_paths takes its slack bound in the user's unit (ps), and
   # each call frees the path ends of the one before. Hold is read at both
   # corners, since sign-off checks it at each.
@@ -442,7 +448,16 @@ proc ::rsv_eco::plan_hold {} {
     lassign [hold_need $pin slow] need_slow slow slow_partition
     if {$need_fast <= 0.0 && $need_slow <= 0.0} continue
     set setup [slack $pin max slow]
-    if {$need_fast <= 4.0 && $need_slow <= 15.0 && $setup - 30.0 >= $setup_keep} {
+    if {$partition_pins_slow && [regexp {^u_(slc[0-3]|sch)/} $name]} {
+      # second round, at a partition's pin (see hold_target_second)
+      if {$setup - 100.0 >= $setup_keep} {
+        set cell HB4xp67_ASAP7_75t_L
+      } else {
+        utl::warn FLW 1022 [format "%s: hold %.1f ps (FF), %.1f ps (SS), setup %.1f ps: no delay cell fits" \
+          $name $fast $slow $setup]
+        continue
+      }
+    } elseif {$need_fast <= 4.0 && $need_slow <= 15.0 && $setup - 30.0 >= $setup_keep} {
       set cell BUFx2_ASAP7_75t_L
     } elseif {$need_fast <= 30.0 && $need_slow <= 80.0 && $setup - 100.0 >= $setup_keep} {
       set cell HB4xp67_ASAP7_75t_L
@@ -808,8 +823,12 @@ set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
 # -0.69 ps (sign-off -0.25 ps), on a landed bit whose net to the four slices
 # was cut for a delay cell at another slice's pin. Endpoints under 3 ps now
 # get a cell of their own, and only their nets are routed again.
+# The port pads' output nets are named like the pads, and would lose their
+# parasitics in the extraction (see route_eco.tcl)
+source $::env(FLOW_SCRIPTS)/common/net_names.tcl
 ::rsv_eco::extract
 set ::rsv_eco::hold_target $::rsv_eco::hold_target_second
+set ::rsv_eco::partition_pins_slow 1
 set ::rsv_eco::touched {}
 set ::rsv_eco::added {}
 set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
