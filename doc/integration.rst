@@ -262,9 +262,12 @@ tree drives those pins and the top's own registers.
 The top's tree is a spine with taps, built from the floorplan, with each
 partition's pin padded so that its own mean insertion delay lands on the
 top's mean (the specification, section Top clock tree). After routing, the
-taps of three slices lost pad stages again (``route-top-12``,
-run record *Top timing ECO on the routed database*), and flat timing reads every partition's mean
-register arrival within 17 ps of the top's at FF and SS.
+top's ECO takes pad stages off a slice's tap where flat timing reads the
+slice's registers late, as far as the setup into the slice through its view
+can pay for them (run record *Slice tap setup, port-register skew and the
+second hold round*): on ``route-top-21`` one stage came off ``u_slc2``'s
+tap and none off ``u_slc3``'s, whose registers flat timing reads 58.1 ps
+after the top's.
 The top's Liberty view carries the tree's
 insertion delay as the model's clock latency, so chip timing with that view
 sees it without further constraints.

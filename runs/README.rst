@@ -1185,6 +1185,42 @@ the figure.
      - 0
      - 0 (ECO routed at the first attempt)
      - SIGNOFF FAIL in both revisions (slack, port skew 57.7 ps); crossings pass; 99 ECO delay cells, 5 pad stages off (slc2 2, slc3 3)
+   * - ``route-slc-11``, ``route-sch-11``
+     - partitions
+     - make signoff of a36907c on a new machine; sign-off in both revisions
+     - +8.2 / +17.6 / +9.4 / +17.4
+     - -
+     - +4.0 / +4.5 / +5.0 / +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS at all four, figures as in route-slc-10 and route-sch-10
+   * - ``route-top-19``
+     - ``rsv_top``
+     - that make signoff: the ECO caps tap pad removal by the setup into the slice and pads early port-register leaves
+     - +0.8
+     - 0
+     - -0.25 (u_slc3/ret_data[3])
+     - 0
+     - 0 (router)
+     - sign-off of revision A: slack FAIL on hold only, clocks PASS; 33 leaves padded, 1 pad stage off (slc2); make signoff stopped
+   * - ``route-top-20``
+     - ``rsv_top``
+     - 7ec3e02: a second hold round (3 ps) on the rerouted wires
+     - +0.8
+     - 0
+     - -5.97 (u_slc3/ret_data[228])
+     - 0
+     - 0 (router)
+     - sign-off --only timing: slack FAIL, clocks PASS; a BUFx2 at the slice pin sharpened its slew and the view's hold requirement grew
+   * - ``route-top-21``
+     - ``rsv_top``
+     - f703239 in a second folder: HB4xp67 only at slice pins in the second round; sign-off in both revisions
+     - +0.8 / +0.8
+     - 0
+     - +4.1 / +2.4 (revision B)
+     - 0
+     - 0 (router)
+     - SIGNOFF PASS in both revisions (29 and 30 checks), port skew 45.5 ps; 11 second-round cells (HB4xp67 at 4 slice pins); flat timing FAIL -20.7 ps on input port paths; view check FAIL
 
 Records
 -------
@@ -1267,10 +1303,13 @@ Records
   pins, the narrowed crossing entry, SCH's new CI steps and ``make
   signoff`` of ``547aad5`` (``route-top-18``), whose top fails on the
   slice taps that its ECO shortened.
+- ``port_skew_f703239.rst``: the top's ECO keeps the slice taps that the
+  setup into the slice cannot spare, pads early port-register leaves and
+  runs a second hold round (``route-top-19`` to ``route-top-21``).
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-18``, the flow's own
+``rsv_top_routed.png`` (the top's from ``route-top-21``, the flow's own
 picture of the final routing).
 ``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-16``.

@@ -94,6 +94,11 @@ ways before it plans its hold cells, which then see both changes:
   a landing tree that is deeper than the others is early by more at SS
   than at FF.
 
+After the first hold round and its routing, the ECO extracts the new wires
+and plans hold once more for the endpoints under 3 ps. At a partition's pin
+that second round places ``HB4xp67`` only, since a sharper input slew
+raises the view's hold requirement by more than a ``BUFx2`` adds.
+
 Plan and budget
 ~~~~~~~~~~~~~~~
 
