@@ -168,11 +168,20 @@ flat up to +11.4 ps of setup at SCH's ``wr_credit[2]`` (func/SS), +12.5 ps
 at ``u_slc3/scan_in[0]`` (func/FF), +35.5 ps at the top's ``scan_out[42]``,
 and SCH's ``wr_addr`` pins unconstrained flat in the shift mode.
 
-Passed, at the time of this record: targets at all three levels, scan
-shift through every chain of the slice, SCH and the top (52 chains), the
-four-state run and the floorplan check's bad-input test. The other
-bad-input tests, revision B's checks, the hand-off views and the XOR were
-still running.
+Revision B: flat timing FAIL, setup -19.2 ps at SS on 94 input port
+paths (internal +28.3 ps, hold +5.0 ps at FF); view check FAIL
+(``runs/view_check_revB.txt``).
+
+The view check's bad-input test failed as before: the check already fails
+on the original views, so the test cannot show its bad input being caught.
+
+Passed: targets at all three levels, scan shift through every chain of the
+slice, SCH and the top (52 chains) in both revisions, the four-state run,
+the bad-input tests of the floorplan check, targets (27 cases), IR sum,
+scan (2 of 2), four-state, flat timing and the XOR (5 of 5), the hand-off
+views of both revisions, and the base-layer XOR of the two top-level GDS
+(19 layers equal). The checks' make ended with exit 2 for flat timing and
+the view check in both revisions and the view check's bad-input test.
 
 Partitions
 ----------
