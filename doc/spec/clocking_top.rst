@@ -79,13 +79,19 @@ The top's ECO on the routed database (``flow/eco/top_route_eco.tcl``)
 reads the clock again on the routed extraction and changes it in two
 ways before it plans its hold cells, which then see both changes:
 
-- A partition tap that flat timing reads late, against the top's own
-  registers, loses pad stages. Flat timing and the views do not agree on a
-  slice's lateness, and sign-off reads the partitions through their views,
-  where each stage taken off brings the partition's capture clock forward
-  by the stage's delay. A tap therefore loses no more stages than the worst
-  setup slack into its partition's pins, read through the views at SS and
-  at FF, pays for with 10 ps kept.
+- Port budgets count from the mean clock arrival at all of the engine's
+  registers (integration notes, Port timing). Flat timing takes that mean
+  over the slices' registers too; sign-off reads the partitions through
+  their views and takes it over the top's own registers. The two readings
+  give the same reference only where the partitions' registers are, on
+  the whole, no later than the top's. The ECO therefore reads each level's
+  mean register arrival flat, on the routed extraction, and takes pad
+  stages off the latest slice's tap, one at a time, until the engine's
+  mean at SS is no later than the top's. Each stage taken off brings the
+  partition's capture clock forward by the stage's delay, so a tap loses
+  no more stages than the worst setup slack into its partition's pins,
+  read through the views at SS and FF after the scan feeds are resized,
+  pays for with 10 ps kept.
 - A leaf whose earliest port register lies more than 36 ps before the
   port registers' mean at SS or FF gets ``BUFx4`` stages in front of its
   clock input (``clk_port_pad_*``), as many as bring it inside 36 ps
@@ -94,10 +100,16 @@ ways before it plans its hold cells, which then see both changes:
   a landing tree that is deeper than the others is early by more at SS
   than at FF.
 
-After the first hold round and its routing, the ECO extracts the new wires
-and plans hold once more for the endpoints under 3 ps. At a partition's pin
-that second round places ``HB4xp67`` only, since a sharper input slew
-raises the view's hold requirement by more than a ``BUFx2`` adds.
+The ECO reads the SDC again on each new extraction, so that its port
+budgets count from the register that sign-off takes as the mean. After
+the first hold round and its routing, it extracts the new wires and plans
+hold once more for the endpoints under 3 ps. At a partition's pin that
+second round places ``HB4xp67`` only, since a sharper input slew raises
+the view's hold requirement by more than a ``BUFx2`` adds. Last, it reads
+the engine's mean against the top's flat once more and swaps cells to
+SLVT on the paths under 4 ps of setup, and on the port paths that flat
+timing's reference costs, by that much more; a swap that leaves an
+endpoint under 3 ps of hold, worse than before, is taken back.
 
 Plan and budget
 ~~~~~~~~~~~~~~~

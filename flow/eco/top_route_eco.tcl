@@ -2,27 +2,31 @@
 #
 # First the setup and slew swaps of every level (route_eco.tcl), then the
 # top's own round on the routed database:
-#   - hold: a delay cell in front of each endpoint whose hold slack at the
-#     fast corner is under the target, where the endpoint's setup slack at
+#   - scan feeds: the single-load buffers from the scan inputs into the
+#     partitions go to BUFx12f SLVT.
+#   - clock: pad stages come off the taps of the slices whose registers the
+#     routed tree makes late, until the engine's mean clock arrival is no
+#     later than the top's own (see measure_tap_pads), each tap no more than
+#     the setup into its partition pays for; leaves of early port registers
+#     gain pad stages (see plan_port_pads). The hold that this moves is
+#     planned with the rest.
+#   - hold: a delay cell in front of each endpoint whose hold slack at
+#     either corner is under the target, where the endpoint's setup slack at
 #     the slow corner allows it. The landed bits run from the strip to all
 #     four slices, and a hold buffer at their driver delays every slice; a
 #     cell at the one pin delays that slice alone.
 #   - slew: a load of the scan-enable tree whose slew at the slow corner
-#     comes near the limit moves to the nearest leaf of the tree. The tree
-#     is cut into groups at global placement, and the clock spine later
-#     places the landing gates and registers away from their group.
-#   - clock: the taps of the slices that the routed spine makes late lose
-#     pad stages (see tap_pads below), as many as the setup into the slice
-#     pays for, and leaves of early port registers gain pad stages (see
-#     plan_port_pads). The hold that this moves is planned with the rest.
+#     comes near the limit moves to the nearest leaf of the tree.
 #   - routing: the new cells are legalized with every other cell locked, the
 #     wires of the changed nets are taken out, and the global and detailed
 #     routers route them again.
 #   - a second hold round on the rerouted wires, for the endpoints that the
 #     new wires left under 3 ps, routed the same way.
+#   - setup swaps to SLVT that keep hold, with the port paths held to the
+#     margin that flat timing's reading of the engine's mean needs.
 # Timing is read from the flow's extraction of the routed wires, a corner at
-# a time, against the SDC read again once the tree is built, so that port
-# budgets count from the tree's mean arrival as in sign-off.
+# a time, against the SDC read again on that extraction, so that port
+# budgets count from the register that sign-off takes as the mean arrival.
 
 # Sign-off's functional mode, in which scan_en is held at 0, named here
 # explicitly (the SDC falls back to it when no mode is given, as in the
@@ -30,11 +34,18 @@
 # as in the functional mode.
 
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
 set_propagated_clock [all_clocks]
-read_sdc $::env(RSV_SDC)
-set_propagated_clock [all_clocks]
-unset ::env(SIGNOFF_MODE)
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which at_mean_arrival picks as the SDC is read; read on the
+# routed extraction, it picks the register that sign-off picks.
+proc rsv_read_constraints {} {
+  set ::env(SIGNOFF_MODE) func
+  read_sdc $::env(RSV_SDC)
+  set_propagated_clock [all_clocks]
+  unset ::env(SIGNOFF_MODE)
+  utl::info FLW 1069 "constraints: port budgets count from [get_full_name [lindex [at_mean_arrival clk] end]]"
+}
+rsv_read_constraints
 
 # The flow's repair steps leave SCH's credit pin drivers and their output
 # nets alone. The ECO puts delay cells for those pins ahead of the drivers,
@@ -67,10 +78,13 @@ namespace eval ::rsv_eco {
   variable setup_keep 20.0
   # slew over which a scan-enable load moves, against the 320 ps limit
   variable slew_limit 288.0
-  # pad stages taken off each late partition tap (measure_tap_pads), and
-  # the setup slack at SS kept into the partition's pins when they come off
+  # pad stages taken off each late partition tap (measure_tap_pads), the
+  # setup slack kept into the partition's pins when they come off, and the
+  # engine's mean clock arrival that flat timing will read, against the
+  # top's own registers' mean, a corner each (ps)
   variable tap_pads {}
   variable tap_setup_keep 10.0
+  variable engine_offset {slow 0.0 fast 0.0}
   # Port registers are kept within this many ps of their mean arrival at
   # each corner, against the specification's 47.15 ps (5% of the period);
   # pad stages added in front of early leaves (plan_port_pads)
@@ -84,10 +98,8 @@ namespace eval ::rsv_eco {
   variable next_cell 0
   # The second hold round, on the rerouted wires, takes endpoints under this
   # hold slack at either corner. At a partition's pin it places HB4xp67
-  # only: the views' hold requirement grows as the input slew sharpens, and
-  # on route-top-20 a BUFx2 at u_slc3/ret_data[228], behind an INVx4 that
-  # drives all four slices (42 ps of slew, 12 ps after the BUFx2), took the
-  # endpoint from +2.1 to -6.4 ps at FF.
+  # only: the views' hold requirement grows as the input slew sharpens, so a
+  # fast BUFx2 behind a strong driver can cost more hold than it adds.
   variable hold_target_second 3.0
   variable partition_pins_slow 0
 }
@@ -105,18 +117,89 @@ proc ::rsv_eco::extract {} {
   file delete $scratch.odb
 }
 
-# Pad stages (BUFx4) to take off the front of each late partition tap. The
-# taps are balanced at global routing on the views' mean register arrival,
-# and after detailed routing flat timing read the registers of some slices
-# up to 38 ps behind the top's own (route-top-11), more than the views'
-# insertion accounts for. So the lateness is read here, flat, on this
-# database: one sta session a corner with the top's routed netlist and
-# extraction and the partitions' final netlists and SPEF. A tap loses the
-# nearest whole number of its stages to its lateness (mean of the corners).
+# Pad stages (BUFx4) to take off the front of late partition taps. Port
+# budgets count from the mean clock arrival at all of the engine's registers
+# (integration notes, Port timing). Flat timing takes that mean over the
+# slices' registers as well; sign-off reads the partitions through their
+# views and takes it over the top's own registers. The two agree only where
+# the partitions' registers are, on the whole, no later than the top's. So
+# each level's mean register arrival is read flat on this database (one sta
+# session a corner: the top's routed netlist and extraction, the partitions'
+# final netlists and SPEF), and stages come off the latest slice, one at a
+# time, until the engine's mean at SS is no later than the top's. A tap
+# loses no more stages than the setup into its partition, read through the
+# views as sign-off reads it, pays for (setup_paid_stages).
 proc ::rsv_eco::measure_tap_pads {} {
   variable tap_pads
+  variable engine_offset
   variable block
-  set work $::env(RESULTS_DIR)/5_2_taps
+  lassign [flat_means $::env(RESULTS_DIR)/5_2_taps] means counts stage
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  # each level's lateness against the top's registers, and what it may lose
+  set late {}
+  set paid {}
+  set removed {}
+  dict for {level corners} $means {
+    if {$level eq "top"} continue
+    foreach corner {slow fast} {
+      dict set late $level $corner [expr {[dict get $corners $corner] - [dict get $means top $corner]}]
+    }
+    set tap [string range $level 2 end]
+    set available 0
+    while {[$block findInst clk_pad_${tap}_$available] ne "NULL"} {
+      incr available
+    }
+    utl::info FLW 1052 [format "taps: %s, %d registers, %+.1f ps (SS) and %+.1f ps (FF) after the top's, %d pad stages" \
+      $level [dict get $counts $level] [dict get $late $level slow] [dict get $late $level fast] $available]
+    dict set removed $level 0
+    dict set paid $level 0
+    if {$available && [dict get $late $level slow] + [dict get $late $level fast] > 0} {
+      dict set paid $level [setup_paid_stages $level $tap $available]
+    }
+  }
+  set offset [engine_offset $late $counts $total]
+  set before $offset
+  while {[dict get $offset slow] > 0} {
+    set pick ""
+    set pick_late -1e30
+    dict for {level corners} $late {
+      if {[dict get $removed $level] >= [dict get $paid $level]} continue
+      set value [expr {([dict get $corners slow] + [dict get $corners fast]) / 2.0}]
+      if {$value > $pick_late} {
+        set pick $level
+        set pick_late $value
+      }
+    }
+    if {$pick eq ""} break
+    set name clk_pad_[string range $pick 2 end]_[dict get $removed $pick]
+    foreach corner {slow fast} {
+      if {![dict exists $stage $corner $name]} {
+        utl::error FLW 1051 "taps: no flat delay of $name at $corner"
+      }
+      dict set late $pick $corner [expr {[dict get $late $pick $corner] - [dict get $stage $corner $name]}]
+    }
+    dict incr removed $pick
+    set offset [engine_offset $late $counts $total]
+  }
+  set tap_pads {}
+  dict for {level count} $removed {
+    if {$count} {
+      lappend tap_pads [string range $level 2 end] $count
+    }
+  }
+  set engine_offset $offset
+  utl::info FLW 1068 [format "taps: engine's mean %+.1f ps (SS) and %+.1f ps (FF) from the top's before, %+.1f and %+.1f ps after taking off (%s)" \
+    [dict get $before slow] [dict get $before fast] [dict get $offset slow] [dict get $offset fast] $tap_pads]
+  if {[dict get $offset slow] > 0} {
+    utl::warn FLW 1070 [format "taps: the setup into the partitions pays for no more stages; flat timing will read port budgets from %.1f ps after sign-off's reference" \
+      [dict get $offset slow]]
+  }
+}
+
+# Each level's mean register arrival, read flat on the present database and
+# its last extraction, a corner each: {level {corner ps}}, {level registers}
+# and the pad stages' delays {corner {pad ps}}
+proc ::rsv_eco::flat_means {work} {
   file mkdir $work
   write_verilog -remove_cells [find_physical_only_masters] $work/rsv_top.v
   set partitions {}
@@ -131,7 +214,8 @@ proc ::rsv_eco::measure_tap_pads {} {
   exec bash -c "for corner in slow fast; do RSV_TAP_CORNER=\$corner sta -no_splash -threads 4 -exit $script \
     > $work/\$corner.log 2>&1 & done; wait"
   set means {}
-  set stages {}
+  set counts {}
+  set stage {}
   foreach corner {slow fast} {
     set file [open $work/$corner.log]
     set text [read $file]
@@ -140,49 +224,42 @@ proc ::rsv_eco::measure_tap_pads {} {
       utl::error FLW 1050 "taps: the $corner session did not finish, see $work/$corner.log"
     }
     foreach line [split $text \n] {
-      if {[regexp {^mean (\S+) (\S+) } $line -> level mean]} {
-        dict lappend means $level $mean
-      } elseif {[regexp {^stage \S+ (\S+)$} $line -> delay]} {
-        lappend stages $delay
+      if {[regexp {^mean (\S+) (\S+) (\d+)$} $line -> level mean count]} {
+        dict set means $level $corner $mean
+        dict set counts $level $count
+      } elseif {[regexp {^stage (\S+) (\S+)$} $line -> name delay]} {
+        dict set stage $corner $name $delay
       }
     }
   }
-  if {![llength $stages] || ![dict exists $means top]} {
+  if {![dict exists $stage slow] || ![dict exists $stage fast] || ![dict exists $means top slow] \
+      || ![dict exists $means top fast]} {
     utl::error FLW 1051 "taps: no pad stage or no top register in $work"
   }
-  set stage [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
-  set top [expr {[tcl::mathop::+ {*}[dict get $means top]] / 2.0}]
-  set tap_pads {}
-  dict for {level values} $means {
-    if {$level eq "top"} continue
-    set tap [string range $level 2 end]
-    set late [expr {[tcl::mathop::+ {*}$values] / 2.0 - $top}]
-    set available 0
-    while {[$block findInst clk_pad_${tap}_$available] ne "NULL"} {
-      incr available
+  return [list $means $counts $stage]
+}
+
+# The mean arrival over every register of the engine, against the top's own
+# registers' mean, a corner each, from each level's lateness and count
+proc ::rsv_eco::engine_offset {late counts total} {
+  set offset {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    dict for {level corners} $late {
+      set sum [expr {$sum + [dict get $counts $level] * [dict get $corners $corner]}]
     }
-    set count [expr {min($available, max(0, round($late / $stage)))}]
-    utl::info FLW 1052 [format "taps: %s registers %.1f ps after the top's, %d of %d pad stages of %.1f ps would come off" \
-      $level $late $count $available $stage]
-    set count [setup_paid_stages $level $tap $count]
-    if {$count} {
-      lappend tap_pads $tap $count
-    }
+    dict set offset $corner [expr {$sum / $total}]
   }
+  return $offset
 }
 
 # Each pad stage that comes off brings the partition's capture clock forward
 # by the stage's delay, and every path into the partition's pins loses that
-# much setup through the view, which is how sign-off reads the partition.
-# Flat timing reads the slice's registers late, the view does not, and the
-# two readings are not reconciled here: on route-top-18 three of u_slc3's
-# four stages came off on the flat reading, and sign-off then read
-# scan_in[28] into u_slc3/scan_in[1] at -11.1 ps of setup at SS. So a tap
-# loses no more stages than the worst setup slack into its partition, read
-# here through the views at each corner on the routed extraction, pays for
-# with `tap_setup_keep` to spare. Sign-off read that path 5.2 ps below the
-# ECO's own worst final setup (-5.9 ps) on the same database, so the keep
-# is 10 ps.
+# much setup through the view, which is how sign-off reads the partition. So
+# a tap loses no more stages than the worst setup slack into its pins, read
+# through the views at each corner on the routed extraction after the scan
+# feeds are resized, pays for with `tap_setup_keep` to spare; the keep
+# covers the difference between the flow's extraction and sign-off's.
 proc ::rsv_eco::setup_paid_stages {instance tap count} {
   variable tap_setup_keep
   if {!$count} {
@@ -223,17 +300,13 @@ proc ::rsv_eco::setup_paid_stages {instance tap count} {
 
 # Port registers early against the mean. The leaf balance at global routing
 # pads leaves against the 90th percentile of their group, on the mean of the
-# corners, and the landing gates arrive 20 ps ahead of the mean by plan. On
-# route-top-19 port 0's landing gate had 255.8 ps of tree below it at SS
-# against 160.1 ps at FF, and its registers read 27.8 ps early at SS and
-# 12.6 ps at FF at global routing. On route-top-18, from the same flow,
-# sign-off read gen_port[0].u_return.landed_data[12] 57.7 ps before the mean
-# at SS. So the
-# port registers are read here on the routed extraction, each corner against
-# the mean of the port registers (top_clock_port_registers, as the clock
-# report counts them), and a leaf whose earliest port register lies more
-# than `port_keep` before the mean at either corner gets BUFx4 stages in
-# front of its clock input, as many as bring it inside without taking its
+# corners, and the landing gates arrive 20 ps ahead of the mean by plan, so a
+# landing tree that is deeper at SS than at FF leaves its registers early at
+# SS. The port registers are read here on the routed extraction, each corner
+# against the mean of the port registers (top_clock_port_registers, as the
+# clock report counts them), and a leaf whose earliest port register lies
+# more than `port_keep` before the mean at either corner gets BUFx4 stages
+# in front of its clock input, as many as bring it inside without taking its
 # latest port register past `port_keep` after the mean. The stages are timed
 # here as a longer wire into the leaf, so that the hold plan sees them.
 proc ::rsv_eco::plan_port_pads {} {
@@ -662,9 +735,10 @@ proc ::rsv_eco::fix_scan_enable_slew {} {
 # or better with BUFx12f SLVT (runs/top_route_13.rst). So every buffer
 # that drives one load on a path from a scan input into a partition's pin
 # goes to BUFx12f SLVT, whatever its slack, where the pin keeps 30 ps of
-# hold at both corners (over 150 ps on route-top-12). The paths are read
-# before any edit, as in the hold plan; the resized cells are legalized
-# and their nets routed again with the hold cells.
+# hold at both corners (over 150 ps on route-top-12). This is the ECO's
+# first edit. A swap leaves the wires as they are, so the tap and hold
+# plans that follow read the new cells on the extracted wires; the resized
+# cells are legalized and their nets routed again with the hold cells.
 proc ::rsv_eco::upsize_scan_feeds {} {
   variable block
   variable db
@@ -728,6 +802,85 @@ proc ::rsv_eco::upsize_scan_feeds {} {
   }
   utl::info FLW 1045 [format "scan feeds: %d paths into the partitions, %d with hold to spare, %d buffers to BUFx12f SLVT" \
     [llength $ends] $kept [dict size $cells]]
+}
+
+# Endpoints under the second round's hold target at either corner, with
+# their worst hold slack: {pin name {pin slack}}
+proc ::rsv_eco::hold_short {} {
+  variable hold_target_second
+  set found {}
+  foreach corner {fast slow} {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $hold_target_second] {
+      set name [get_full_name [$path_end pin]]
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {![dict exists $found $name] || $slack < [lindex [dict get $found $name] 1]} {
+        dict set found $name [list [$path_end pin] $slack]
+      }
+    }
+  }
+  return $found
+}
+
+# Setup swaps to SLVT on the rerouted database, each round on the paths at
+# the slow corner still under the margin. An SLVT cell is faster at the
+# fast corner too, so where a round leaves an endpoint under the second
+# round's hold target worse than before, the swapped cells on its worst
+# hold paths go back and are not tried again.
+proc ::rsv_eco::swap_setup {margin args} {
+  variable db
+  variable block
+  set swapped 0
+  set kept {}
+  for {set round 0} {$round < 6} {incr round} {
+    set cells {}
+    set paths [find_timing_paths -path_delay max -corner slow {*}$args -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $margin]
+    foreach path_end $paths {
+      foreach pin [[$path_end path] pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        set name [$inst getName]
+        if {[dict exists $kept $name] || [regexp {^(clkbuf|clk_|delaybuf|cts)} $name]} continue
+        if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> stem]} continue
+        set twin [$db findMaster ${stem}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          dict set cells $name [list [$inst getMaster] $twin]
+        }
+      }
+    }
+    if {![dict size $cells]} break
+    set before [hold_short]
+    dict for {name masters} $cells {
+      [$block findInst $name] swapMaster [lindex $masters 1]
+    }
+    set back {}
+    dict for {label item} [hold_short] {
+      lassign $item pin slack
+      if {[dict exists $before $label] && $slack >= [lindex [dict get $before $label] 1]} continue
+      foreach corner {fast slow} {
+        foreach path_end [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 4 \
+          -endpoint_path_count 4] {
+          foreach on [[$path_end path] pins] {
+            set inst [sta::sta_to_db_inst [$on instance]]
+            if {$inst ne "NULL" && $inst ne "" && [dict exists $cells [$inst getName]]} {
+              dict set back [$inst getName] 1
+            }
+          }
+        }
+      }
+    }
+    foreach name [dict keys $back] {
+      [$block findInst $name] swapMaster [lindex [dict get $cells $name] 0]
+      dict set kept $name 1
+    }
+    set count [expr {[dict size $cells] - [dict size $back]}]
+    incr swapped $count
+    utl::info FLW 1071 [format "round %d: %d paths under %.1f ps, %d cells to SLVT, %d taken back for hold" \
+      $round [llength $paths] $margin $count [dict size $back]]
+    if {!$count} break
+  }
+  return $swapped
 }
 
 # legalize the new cells alone, then route the changed nets again
@@ -806,27 +959,26 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 ::rsv_eco::extract
+rsv_read_constraints
+::rsv_eco::upsize_scan_feeds
 ::rsv_eco::measure_tap_pads
 ::rsv_eco::assume_tap_pads
 ::rsv_eco::plan_port_pads
 set ::rsv_eco::hold_plan [::rsv_eco::plan_hold]
-::rsv_eco::upsize_scan_feeds
 ::rsv_eco::fix_scan_enable_slew
 ::rsv_eco::remove_tap_pads
 ::rsv_eco::insert_port_pads
 ::rsv_eco::fix_hold $::rsv_eco::hold_plan
 ::rsv_eco::reroute
 
-# A second hold round on the rerouted wires. Rerouting moves the wires of
-# nets that the plan did not time as changed: on route-top-19 the first
-# round left u_slc3/ret_data[3], which it had read at 8 ps or more, at
-# -0.69 ps (sign-off -0.25 ps), on a landed bit whose net to the four slices
-# was cut for a delay cell at another slice's pin. Endpoints under 3 ps now
+# A second hold round on the rerouted wires: rerouting moves wires of nets
+# that the first plan did not time as changed, so endpoints left under 3 ps
 # get a cell of their own, and only their nets are routed again.
 # The port pads' output nets are named like the pads, and would lose their
 # parasitics in the extraction (see route_eco.tcl)
 source $::env(FLOW_SCRIPTS)/common/net_names.tcl
 ::rsv_eco::extract
+rsv_read_constraints
 set ::rsv_eco::hold_target $::rsv_eco::hold_target_second
 set ::rsv_eco::partition_pins_slow 1
 set ::rsv_eco::touched {}
@@ -839,8 +991,30 @@ if {[llength $::rsv_eco::hold_plan]} {
   ::rsv_eco::extract
 }
 
-# the result, on the new wires
-utl::info FLW 1035 "setup: [rsv_swap_setup 4.0 -corner slow] cells to SLVT"
+# The engine's mean against the top's, read flat on the new wires: a later
+# engine mean costs flat timing's input paths that much against sign-off's
+# reading, an earlier one its output paths, so those paths are swapped to
+# that much more than the margin.
+lassign [::rsv_eco::flat_means $::env(RESULTS_DIR)/5_3_taps] means counts
+set ::rsv_eco::engine_offset {}
+foreach corner {slow fast} {
+  set sum 0.0
+  dict for {level corners} $means {
+    set sum [expr {$sum + [dict get $counts $level] * [dict get $corners $corner]}]
+  }
+  dict set ::rsv_eco::engine_offset $corner \
+    [expr {$sum / [tcl::mathop::+ {*}[dict values $counts]] - [dict get $means top $corner]}]
+}
+set late [dict get $::rsv_eco::engine_offset slow]
+utl::info FLW 1072 [format "taps: engine's mean %+.1f ps (SS) and %+.1f ps (FF) from the top's on the new wires" \
+  $late [dict get $::rsv_eco::engine_offset fast]]
+set swapped [::rsv_eco::swap_setup 4.0]
+if {$late > 0} {
+  incr swapped [::rsv_eco::swap_setup [expr {4.0 + $late}] -from [all_inputs -no_clocks]]
+} elseif {$late < 0} {
+  incr swapped [::rsv_eco::swap_setup [expr {4.0 - $late}] -to [all_outputs]]
+}
+utl::info FLW 1035 "setup: $swapped cells to SLVT"
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
