@@ -262,12 +262,17 @@ tree drives those pins and the top's own registers.
 The top's tree is a spine with taps, built from the floorplan, with each
 partition's pin padded so that its own mean insertion delay lands on the
 top's mean (the specification, section Top clock tree). After routing, the
-top's ECO takes pad stages off a slice's tap where flat timing reads the
-slice's registers late, as far as the setup into the slice through its view
-can pay for them (run record *Slice tap setup, port-register skew and the
-second hold round*): on ``route-top-21`` one stage came off ``u_slc2``'s
-tap and none off ``u_slc3``'s, whose registers flat timing reads 58.1 ps
-after the top's.
+top's ECO reads each level's mean register arrival flat and takes pad
+stages off the latest slices' taps until the mean over all of the engine's
+registers is no later than the mean over the top's own, so that the port
+budgets below count from nearly the same time in flat timing and
+through the views; a tap loses no more stages than the setup into its
+slice through its view pays for (the top's clocking notes, After routing).
+On ``route-top-23`` one stage came off ``u_slc1``'s tap, two off
+``u_slc2``'s and one off ``u_slc3``'s. The engine's mean, +22.5 ps from the
+top's at SS before, was planned at -1.6 ps and read +1.3 ps (SS) and
++8.8 ps (FF) on the final wires, after the hold cells and the reroute (run record *The engine's
+mean clock arrival, and make signoff of 3ff9997*).
 The top's Liberty view carries the tree's
 insertion delay as the model's clock latency, so chip timing with that view
 sees it without further constraints.

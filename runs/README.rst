@@ -1221,6 +1221,33 @@ the figure.
      - 0
      - 0 (router)
      - SIGNOFF PASS in both revisions (29 and 30 checks), port skew 45.5 ps; 11 second-round cells (HB4xp67 at 4 slice pins); flat timing FAIL -20.7 ps on input port paths; view check FAIL
+   * - ``route-top-22``
+     - ``rsv_top``
+     - 3ff9997's ECO in a second folder on the database of route-top-21 up to detailed routing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - cut off by the machine's shutdown in the ECO's detailed routing; its readings up to there equal route-top-23's
+   * - ``route-slc-12``, ``route-sch-12``
+     - partitions
+     - make signoff of 3ff9997 on a clean clone on a new machine; sign-off in both revisions
+     - +8.2 / +17.6 / +9.4 / +17.4
+     - -
+     - +4.0 / +4.5 / +5.0 / +4.3
+     - 0
+     - pass
+     - SIGNOFF PASS at all four, every figure of runs/signoff.csv unchanged
+   * - ``route-top-23``
+     - ``rsv_top``
+     - that make signoff: taps lose pad stages until the engine's mean is no later than the top's; sign-off in both revisions
+     - +1.0 / +1.0
+     - 0
+     - +3.7 / +2.1 (revision B)
+     - 0
+     - 0 (router)
+     - SIGNOFF PASS in both revisions, port skew 45.1 ps; 4 pad stages off (slc1 1, slc2 2, slc3 1), engine's mean +1.3 ps (SS) on the final wires; flat timing PASS in both revisions (+2.6 / +1.7 ps at SS); view check FAIL
 
 Records
 -------
@@ -1306,10 +1333,13 @@ Records
 - ``port_skew_f703239.rst``: the top's ECO keeps the slice taps that the
   setup into the slice cannot spare, pads early port-register leaves and
   runs a second hold round (``route-top-19`` to ``route-top-21``).
+- ``engine_mean_3ff9997.rst``: slice taps lose pad stages until the
+  engine's mean clock arrival is no later than the top's, and one ``make
+  signoff`` on a clean clone of ``3ff9997`` (``route-top-23``).
 
 Layout pictures of the placed levels are ``rsv_top_placed.png``,
 ``rsv_slc_placed.png`` and ``rsv_sch_placed.png``, and of the routed
 partitions and the top ``rsv_slc_routed.png``, ``rsv_sch_routed.png`` and
-``rsv_top_routed.png`` (the top's from ``route-top-21``, the flow's own
+``rsv_top_routed.png`` (the top's from ``route-top-23``, the flow's own
 picture of the final routing).
 ``rsv_top_clocks.png`` shows the top's clock nets of ``route-top-16``.

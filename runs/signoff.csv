@@ -68,35 +68,35 @@ rsv_slc_b,wire_length_um,247479
 rsv_top,bench_cycles,6450
 rsv_top,bench_sectors_per_cycle_4x,1
 rsv_top,bench_sectors_per_cycle_8x,0.5006
-rsv_top,cell_area_um2,4361.05
+rsv_top,cell_area_um2,4356.08
 rsv_top,core_area_um2,93952.1
 rsv_top,die_area_um2,95307
 rsv_top,die_aspect,1.48211
 rsv_top,excepted_endpoints,0
 rsv_top,exceptions,2
-rsv_top,hold_slack_ns,0.004065
+rsv_top,hold_slack_ns,0.003731
 rsv_top,period_ns,0.943
-rsv_top,power_mw,188.793
-rsv_top,setup_slack_ns,0.000832
+rsv_top,power_mw,188.772
+rsv_top,setup_slack_ns,0.000972
 rsv_top,synth_cells,15372
 rsv_top,timed_endpoints,25998
-rsv_top,wire_length_um,758822
+rsv_top,wire_length_um,758861
 rsv_top_b,bench_alpha_halves_4x,465
 rsv_top_b,bench_alpha_halves_8x,493
 rsv_top_b,bench_closest_channel_gap,4
 rsv_top_b,bench_cycles,6450
 rsv_top_b,bench_sectors_per_cycle_4x,1
 rsv_top_b,bench_sectors_per_cycle_8x,0.5006
-rsv_top_b,cell_area_um2,4361.05
+rsv_top_b,cell_area_um2,4356.08
 rsv_top_b,core_area_um2,93952.1
 rsv_top_b,die_area_um2,95307
 rsv_top_b,die_aspect,1.48211
 rsv_top_b,excepted_endpoints,0
 rsv_top_b,exceptions,2
-rsv_top_b,hold_slack_ns,0.002399
+rsv_top_b,hold_slack_ns,0.002065
 rsv_top_b,period_ns,0.943
-rsv_top_b,power_mw,188.87
-rsv_top_b,setup_slack_ns,0.000832
+rsv_top_b,power_mw,188.849
+rsv_top_b,setup_slack_ns,0.000972
 rsv_top_b,synth_cells,15372
 rsv_top_b,timed_endpoints,25998
-rsv_top_b,wire_length_um,758822
+rsv_top_b,wire_length_um,758861
