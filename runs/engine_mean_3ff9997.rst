@@ -14,8 +14,10 @@ registers (integration notes, Port timing). Flat timing takes that mean
 over every register of the engine, the slices' and SCH's included. The
 top's sign-off reads the partitions through their views and takes it over
 the top's own registers (the register that ``at_mean_arrival`` picks). The
-two references are the same only where the partitions' registers are, on
-the whole, no later than the top's.
+two references agree only where the partitions' registers arrive, on the
+whole, with the top's. Where they are later, flat timing's input port
+paths lose that much setup against sign-off's reading; where they are
+earlier, its output port paths do, and those have more to spare.
 
 The ECO of ``f703239`` decided each tap from the flat reading of its own
 slice (``u_slc3``'s registers 58.1 ps after the top's) and then paid for
@@ -107,16 +109,17 @@ From ``5_3_fillcell.log``::
     [INFO FLW-1033] top ECO: setup 1.0 ps, hold 0.7 ps
 
 (The FF readings of ``FLW-1054`` are left out: 229 to 315 ps at every
-slice.) The stages come off ``u_slc3`` first, then ``u_slc2`` twice and
-``u_slc1``, where the next stage of ``u_slc3`` was more than its setup paid
-for. With the scan feeds resized first, the setup into ``u_slc3``'s pins
-was 42.2 ps (26.1 ps on ``route-top-21``, read before the resize), enough
-for one stage. The engine's mean moved from +22.5 ps to -1.6 ps at SS by
-the plan, and read +1.3 ps on the final wires: the hold cells and the
-reroute moved the clock by about 3 ps, and no stage was taken again after
-that reading. The ECO's own reading of the hold at SCH's ``wr_credit[3]``
-(+0.7 ps at FF, no delay cell fits) is about 3 ps under sign-off's, as on
-``route-top-18`` to ``route-top-21``.
+slice.) The plan took one stage off ``u_slc3``, the one that its setup
+paid for, two off ``u_slc2`` and one off ``u_slc1``. With the scan feeds
+resized first, the setup into ``u_slc3``'s pins was 42.2 ps (26.1 ps on
+``route-top-21``, read before the resize), enough for one stage. The
+engine's mean moved from +22.5 ps to -1.6 ps at SS by the plan, which
+subtracts the stages' delays read before any edit, and read +1.3 ps on the
+final wires, after the port pads, the hold cells and the reroute; no stage
+is taken off after that reading. The ECO read +0.7 ps of hold at SCH's
+``wr_credit[3]`` (FF, no delay cell fits); sign-off reads no hold under
++3.7 ps at the top, so the ECO's reading there is pessimistic by at least
+3 ps, as on ``route-top-18``.
 
 Verdicts
 --------

@@ -83,8 +83,10 @@ ways before it plans its hold cells, which then see both changes:
   registers (integration notes, Port timing). Flat timing takes that mean
   over the slices' registers too; sign-off reads the partitions through
   their views and takes it over the top's own registers. The two readings
-  give the same reference only where the partitions' registers are, on
-  the whole, no later than the top's. The ECO therefore reads each level's
+  give the same reference only where the partitions' registers arrive, on
+  the whole, with the top's; a later engine mean costs flat timing's input
+  port paths, which have the least setup to spare, and an earlier one its
+  output paths. The ECO therefore reads each level's
   mean register arrival flat, on the routed extraction, and takes pad
   stages off the latest slice's tap, one at a time, until the engine's
   mean at SS is no later than the top's. Each stage taken off brings the
